@@ -1,0 +1,496 @@
+Interface of the vector DSP tile
+================================
+
+The tile ``vdsp_tile`` is a vector DSP with a command queue, a dispatcher,
+``LANES`` FFT lanes (2 in this build), an add/subtract unit, a CORDIC unit, a
+code generator with correlator, and sample streams in and out. Sixteen data
+banks and ``2 x LANES`` twiddle banks, each 256 words of 32 bits, hold the
+vectors. This document specifies everything that is visible at the ports and
+registers. It is the reference for firmware, for the testbench and for the
+reference model.
+
+Ports
+-----
+
+Every port is registered at the tile boundary. Inputs are sampled on the
+rising edge of their clock and outputs change only after that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 850 MHz (1.176 ns) in function, 100 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - core reset, synchronous, active low
+   * - ``lite_phase``
+     - in
+     - 1
+     - ``clk``
+     - high in every second core cycle, one cycle ahead of the ``lite_clk`` edge
+   * - ``lite_rst_n``
+     - in
+     - 1
+     - ``lite_clk``
+     - register-port reset, synchronous, active low
+   * - ``cmd_valid``, ``cmd_ready``, ``cmd_data``
+     - in, out, in
+     - 1, 1, 128
+     - ``clk``
+     - command port, valid/ready
+   * - ``evt_valid``, ``evt_data``
+     - out
+     - 1, 16
+     - ``clk``
+     - event port, no back-pressure
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``
+     - in, in, out, in
+     - 64, 1, 1, 1
+     - ``clk``
+     - AXI4-Stream sample input
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``
+     - out, out, in, out
+     - 64, 1, 1, 1
+     - ``clk``
+     - AXI4-Stream sample output
+   * - ``s_axil_awaddr``, ``s_axil_awvalid``, ``s_axil_awready``
+     - in, in, out
+     - 12, 1, 1
+     - ``lite_clk``
+     - AXI4-Lite write address
+   * - ``s_axil_wdata``, ``s_axil_wstrb``, ``s_axil_wvalid``, ``s_axil_wready``
+     - in, in, in, out
+     - 32, 4, 1, 1
+     - ``lite_clk``
+     - AXI4-Lite write data
+   * - ``s_axil_bresp``, ``s_axil_bvalid``, ``s_axil_bready``
+     - out, out, in
+     - 2, 1, 1
+     - ``lite_clk``
+     - AXI4-Lite write response
+   * - ``s_axil_araddr``, ``s_axil_arvalid``, ``s_axil_arready``
+     - in, in, out
+     - 12, 1, 1
+     - ``lite_clk``
+     - AXI4-Lite read address
+   * - ``s_axil_rdata``, ``s_axil_rresp``, ``s_axil_rvalid``, ``s_axil_rready``
+     - out, out, out, in
+     - 32, 2, 1, 1
+     - ``lite_clk``
+     - AXI4-Lite read data
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 16, 16
+     - ``clk``
+     - scan shift enable and sixteen chains; ``scan_en`` is 0 in function
+
+Clocks
+------
+
+``lite_clk`` is made inside the tile from ``clk`` by a root clock gate whose
+enable is ``lite_phase`` after its port register. The SoC drives
+``lite_phase`` high in every second core cycle. When ``lite_phase`` is high
+in the cycle that ends with core edge k+1, ``lite_clk`` rises together with
+core edge k+2. ``lite_clk`` therefore rises on every second ``clk`` edge, with
+a period of 2.353 ns, and the AXI4-Lite port samples and drives on those
+edges only. Both clocks leave one tree root, so every transfer between them is
+synchronous. While ``scan_en`` is 1 the gate passes every ``clk`` pulse.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each is registered once at
+its port. ``rst_n`` must be held low for at least 4 ``clk`` cycles and
+``lite_rst_n`` for at least 4 ``lite_clk`` cycles. A reset takes effect one
+edge after it is first sampled low: at that edge every ready and valid output
+of its domain falls, so no handshake of that domain completes on the
+following edge. The first transfer after a reset can complete on the second
+edge after the reset is first sampled high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - core domain (``clk``)
+     - register port (``lite_clk``)
+   * - ``rst_n`` low
+     - queue, dispatcher, units, streams and events are cleared; ``cmd_ready``,
+       ``s_axis_tready``, ``m_axis_tvalid`` and ``evt_valid`` are 0; commands
+       accepted before the reset are dropped without events; bank contents are
+       kept
+     - keeps working; ``STATUS``, ``ERROR``, ``CMD_COUNT`` and ``EVT_COUNT``
+       read their reset values; a write to ``ERROR`` has no effect
+   * - ``lite_rst_n`` low
+     - keeps working; ``ERROR`` keeps its bits
+     - ``s_axil_awready``, ``wready``, ``bvalid``, ``arready`` and ``rvalid``
+       are 0; a transfer under way is dropped; ``SCRATCH`` is cleared
+
+Commands
+--------
+
+A command is 128 bits on ``cmd_data``. It is taken on a rising edge where
+``cmd_valid`` and ``cmd_ready`` are both 1. ``cmd_valid`` must stay high and
+``cmd_data`` stable until it is taken. The queue holds 8 commands, and
+``cmd_ready`` is 0 while it is full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 3:0
+     - ``unit``
+     - 0 lane group, 1 add/subtract, 2 CORDIC, 3 code generator, 4 stream in,
+       5 stream out; other values are rejected
+   * - 7:4
+     - ``op``
+     - operation of the unit (below)
+   * - 15:8
+     - ``tag``
+     - returned in the command's event
+   * - 21:16
+     - ``src_a``
+     - first source bank set
+   * - 27:22
+     - ``src_b``
+     - second source bank set (add/subtract only)
+   * - 33:28
+     - ``dst``
+     - destination bank set
+   * - 34
+     - ``chain``
+     - the first source is the output of the unit ``chain_unit``
+   * - 38:35
+     - ``chain_unit``
+     - producer of a chained command
+   * - 39
+     -
+     - reserved, 0
+   * - 51:40
+     - ``length``
+     - number of elements, 1 to 2,048
+   * - 53:52
+     - ``src_pattern``
+     - address pattern of the sources: 0 linear, 1 strided, 2 bit-reversed,
+       3 constant-geometry
+   * - 55:54
+     - ``dst_pattern``
+     - address pattern of the destination
+   * - 59:56
+     - ``src_shift``
+     - stride exponent or radix bits of ``src_pattern``
+   * - 63:60
+     - ``dst_shift``
+     - stride exponent or radix bits of ``dst_pattern``
+   * - 79:64
+     - ``param0``
+     - unit parameter
+   * - 95:80
+     - ``param1``
+     - unit parameter
+   * - 127:96
+     - ``param2``
+     - unit parameter
+
+Bank sets
+~~~~~~~~~
+
+A bank set field is ``{size[1:0], base[3:0]}``. Size 0, 1 and 2 name an
+aligned set of 2, 4 or 8 data banks starting at data bank ``base``, which must
+be a multiple of the set size. Size 3 names the twiddle banks and is accepted
+only as the destination of stream in. Bank sets that a command does not use
+are ignored and need not be valid.
+
+A vector of ``length`` elements occupies one set from element 0. Element
+``a`` of a set of ``S = 2^s`` banks is held in bank ``base + f(a)`` at word
+``a >> s``, where ``f`` is the XOR of the ``s``-bit groups of the 11-bit
+address:
+
+.. code-block:: text
+
+   f(a) = (a ^ a>>s ^ a>>2s ^ ... ) & (S - 1)
+   8 banks: f(a) = (a ^ a>>3 ^ a>>6 ^ a>>9) & 7
+
+Two addresses that differ in exactly one bit therefore lie in different banks.
+A set holds at most ``256 x S`` elements.
+
+Address patterns
+~~~~~~~~~~~~~~~~
+
+A unit walks the sequence index ``i`` from 0 to ``length - 1`` and touches
+element ``p(i)`` of the set. For every pattern but linear, ``length`` must be a
+power of two, ``N = 2^n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pattern
+     - ``p(i)``
+     - use
+   * - linear
+     - ``i``
+     - any length
+   * - strided, shift t (0 to n)
+     - ``i`` rotated left by ``t`` within ``n`` bits, that is
+       ``(i * 2^t) mod N + (i * 2^t) div N``
+     - stride ``2^t`` with wrap to the next start, matrix transpose
+   * - bit-reversed
+     - ``i`` with its ``n`` bits reversed
+     - reading an FFT result in natural order
+   * - constant-geometry, shift r (1 or 2)
+     - ``i`` rotated right by ``r`` within ``n`` bits
+     - operands of a radix-``2^r`` FFT stage
+
+Every pattern is a permutation of the ``n`` index bits, so the consecutive
+elements ``2k`` and ``2k+1`` of a sequence differ in one address bit and lie
+in different banks. The stream units and the lane group rely on this.
+
+Operations
+~~~~~~~~~~
+
+Samples are complex, 16-bit two's complement I in bits 31:16 and Q in bits
+15:0 of a word. ``sat16`` limits a value to -32,768 to 32,767 and sets the
+command's saturation flag when it acts. ``rnd15(x)`` is
+``(x + 2^14) >>> 15``. The arithmetic is specified exactly in the
+specification's section on arithmetic, and the reference model follows it bit
+for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - op
+     - function
+     - sources, destination
+   * - lane group
+     - 0
+     - radix-2 FFT stage
+     - ``src_a`` constant-geometry, shift 1; ``dst`` linear
+   * - lane group
+     - 1
+     - radix-4 FFT stage
+     - ``src_a`` constant-geometry, shift 2; ``dst`` linear
+   * - lane group
+     - 2
+     - element product ``y[i] = sat16(rnd15(x[i] * c[i mod 256]))``
+     - ``src_a`` any pattern; ``c`` from the twiddle banks; ``dst`` any
+   * - lane group
+     - 3
+     - dot product per lane ``y[l] = sat16(rnd15(sum x[i] * c[i mod 256]))``
+     - ``src_a``; one result per lane at element ``l`` of ``dst``
+   * - add/subtract
+     - 0, 1
+     - ``z[i] = sat16(a[i] + b[i])``, ``sat16(a[i] - b[i])``
+     - ``src_a``, ``src_b`` with the same pattern; ``dst``
+   * - add/subtract
+     - 2, 3
+     - ``z[i]`` is the operand of larger (2) or smaller (3) magnitude, ``a`` on a tie
+     - as above
+   * - CORDIC
+     - 0
+     - phase and magnitude: I = angle in units of pi/32,768, Q = magnitude
+     - ``src_a``, ``dst``
+   * - CORDIC
+     - 1
+     - square root of I (Q15, negative inputs give 0); Q = 0
+     - ``src_a``, ``dst``
+   * - CORDIC
+     - 2
+     - reciprocal of I (see the specification), Q = exponent
+     - ``src_a``, ``dst``
+   * - code generator
+     - 0
+     - QPSK reference sequence from a Gold generator, amplitude ``param0``,
+       seed ``param2[30:0]``
+     - ``dst``
+   * - code generator
+     - 1
+     - correlation with the same sequence, ``y[0] = sat16(sum x[i] * conj(d[i]) >>> param1[3:0])``
+     - ``src_a``; one result at element 0 of ``dst``
+   * - stream in
+     - 0
+     - ``length`` samples from ``s_axis``, two a beat (element ``2k`` in
+       bits 31:0); into the twiddle set one word a beat, written to every
+       twiddle bank
+     - ``dst``
+   * - stream out
+     - 0
+     - ``length`` samples to ``m_axis``, two a beat, ``tlast`` on the last beat
+     - ``src_a``
+
+FFT stages take ``param0[1:0]`` as the block scaling shift, ``param0[2]`` as
+inverse (conjugate twiddles), and ``param0[11:8]`` as the base-2 logarithm of
+the product of the radices of the earlier stages. The stage sequence, the
+twiddle exponents and the twiddle table are given in the specification.
+
+Rejection
+~~~~~~~~~
+
+The dispatcher checks the head of the queue before it issues it. A command
+that fails a check is removed from the queue without running, and an error
+event with its tag and the code below is sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - cause
+   * - 1
+     - unknown unit or operation
+   * - 2
+     - invalid bank set: misaligned base, twiddle set where it is not allowed,
+       a set too small for ``length``, or a lane-group set of fewer than
+       ``LANES`` banks
+   * - 3
+     - overlapping bank sets within the command (sources with destination, or
+       ``src_a`` with ``src_b``)
+   * - 4
+     - invalid length or pattern: length 0 or over 2,048, a pattern other than
+       linear with a length that is not a power of two, a shift out of range,
+       or an FFT length outside 16 to 2,048
+   * - 5
+     - a chained command whose next queue entry is not a command of
+       ``chain_unit``
+   * - 6
+     - a chained pair whose bank sets overlap, or whose units cannot be
+       chained (FFT stages, stream out as producer, stream in as consumer, or
+       a producer that is itself chained)
+
+Issue and release
+~~~~~~~~~~~~~~~~~
+
+Commands issue in queue order, at most one a cycle (a chained pair counts as
+one). The head issues when its unit is idle and none of its banks is owned. A
+command owns every data bank of its sets, and a lane-group command or a stream
+in to the twiddle set also owns the twiddle banks, from issue until release.
+In this stepping (A0) a command releases all its banks and its unit when it
+completes. A release takes effect in the cycle after the completion, so a
+command that waits for a bank issues at the earliest two cycles after the
+cycle in which the owner completed.
+
+A chained consumer issues together with the producer behind it in the queue,
+when both units are idle and all banks of both are free. If only the
+consumer has arrived, the dispatcher waits for the next command. The pair
+passes samples over a valid/ready link without the banks. Each command of the
+pair sends its own completion event.
+
+Events
+------
+
+Every command taken sends exactly one event, unless a core reset drops it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - completion
+     - error
+   * - 15
+     - 0
+     - 1
+   * - 14
+     - saturation flag of the command (lanes, add/subtract)
+     - 0
+   * - 13:12
+     - 0
+     - 0
+   * - 11:8
+     - unit
+     - error code
+   * - 7:0
+     - tag
+     - tag
+
+Events that arise in the same cycle leave in this order: the error event,
+then completions by ascending unit code. They wait in a 16-entry queue and
+leave one a cycle. At most 7 events can arise in one cycle and at most 14 can
+be pending, so the queue never overflows.
+
+Registers
+---------
+
+The AXI4-Lite port has 12-bit byte addresses and 32-bit data. Reads and
+writes of mapped registers answer OKAY, and of other addresses SLVERR with
+read data 0. Write strobes other than ``4'b1111`` act on the lanes given.
+Write address and write data may arrive in either order; reads and writes are
+served one at a time, a read first when both are waiting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5644_5350
+   * - 0x004
+     - ``CONFIG``
+     - RO
+     - [3:0] ``LANES``, [15:8] data banks (16), [23:16] twiddle banks
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - [3:0] queue level, [13:8] unit busy bits by unit code, [31:16] data bank
+       owned bits
+   * - 0x00C
+     - ``ERROR``
+     - W1C
+     - [k] for error code k (1 to 6), [8] stream-in ``tlast`` mismatch,
+       [15] reserved (B1 saturation flag, 0 in A0)
+   * - 0x010
+     - ``CMD_COUNT``
+     - RO
+     - commands taken since core reset, modulo 2^32
+   * - 0x014
+     - ``EVT_COUNT``
+     - RO
+     - events sent since core reset, modulo 2^32
+   * - 0x018
+     - ``SCRATCH``
+     - RW
+     - no function; cleared by ``lite_rst_n``
+
+``STATUS``, ``ERROR`` and the counters live in the core domain and are read
+as they stand at the ``lite_clk`` edge that takes the read address. An
+``ERROR`` bit that the core sets in the same cycle as a write of 1 clears it
+stays set. A write clears its bits once, however long ``lite_clk`` is.
+
+Stream in sets ``ERROR[8]`` when ``s_axis_tlast`` is 1 on a beat other than
+the command's last, or 0 on its last. The samples are written all the same.
+
+Order where requests meet
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - two commands name one bank
+     - the later waits until the earlier releases it
+   * - a release and an issue on one bank in one cycle
+     - the issue waits one cycle
+   * - a core set and an AXI4-Lite clear of one ``ERROR`` bit in one cycle
+     - the bit stays set
+   * - events that arise together
+     - error first, then completions by unit code
+   * - a chained pair
+     - issues in one cycle; both events as the units complete
+   * - a read and a write waiting on AXI4-Lite
+     - the read is served first
+   * - an access in the first cycle after a reset ends
+     - held by the ready output until the domain has left reset, then taken
