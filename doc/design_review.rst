@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had only the requirements and the plan. Each finding below was
+shown by a failing case, and the plan was corrected before the RTL was
+written. A later change to the architecture is reviewed the same way and added
+here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - With sample n in bank n mod 8, a bit-reversed stream out of a
+       1,024-point result reads both samples of every beat from one bank, and
+       a lane-group command with a stride of 8 puts both lanes in one bank in
+       every cycle.
+     - serious
+     - Bank of an element by an XOR fold of its address bit groups. A
+       two-operand command with overlapping operand sets is rejected.
+     - ``python3 -m model.banks`` (sweep of all patterns, strides, sizes and
+       sets for each unit that makes two accesses a cycle), the crossbars'
+       one-access-per-bank assertion in all bench runs, and the full-rate
+       reversed stream out of a 1,024-point result in ``test=streams`` and
+       ``test=workload``
+   * - DR-2
+     - A chained consumer issues first and holds its banks while its producer
+       waits behind it for those banks, so ``cmd_ready`` stays low until
+       reset.
+     - serious
+     - The producer must be the next queue entry, and the pair is checked and
+       marked in one cycle. A consumer without its producer, or a pair with
+       overlapping banks, is rejected. Vectors take bank sets of two, four or
+       eight banks so that chains can be placed.
+     - ``make model`` (deadlock in both Murphi models) and ``test=chain``
+       with both cases
+   * - DR-3
+     - A radix-4 transform ends in digit-reversed order. A 16-point result
+       read bit-reversed gives X[0, 2, 1, 3, 8, ...].
+     - serious
+     - The radix-4 butterfly writes outputs 1 and 2 in swapped slots, so each
+       transform ends in bit-reversed order.
+     - ``python3 -m model.fft`` at 16, 64 and 1,024 points, and ``test=fft``
+       at 16, 64, 1,024 and 2,048 points in natural order
+   * - DR-4
+     - With four twiddle banks shared by four lanes, the two reads of each
+       output take two cycles, and four lanes run no faster than two.
+     - serious
+     - Two twiddle banks per lane, 2 x ``LANES`` in all.
+     - the cycle count at ``LANES`` = 1, 2 and 4 from
+       ``python3 -m model.banks``, and the first synthesis record in
+       ``runs/``
+   * - DR-5
+     - sin 0 read as cos(π/2) indexes entry 512 of a 512-entry table, which
+       wraps to entry 0, so W^0 becomes about 1 − j. 1.0 has no 16-bit value.
+     - serious
+     - Angles that are multiples of π/2 are decoded, and the multiply by ±1
+       or ±j becomes a swap and negate.
+     - ``python3 -m model.fft`` (lookup of all four decoded angles), and
+       ``test=fft`` (exponents 0 and N/4, the decoded ones that the FFT stage
+       sequence reaches)
+   * - DR-6
+     - Root gates enabled from registers that reset to 0 give gated units no
+       reset edge, so they start with unknown state and can report a stale
+       completion.
+     - serious
+     - Each root gate is open while its domain's registered reset is active,
+       leaf-gate enables include the reset, and the Interface document states
+       a minimum reset width.
+     - ``make xprop`` (four-state simulation, no control output unknown after
+       reset), ``test=reset_core`` and ``test=reset_lite``
+   * - DR-7
+     - ``rst_n`` sampled low at edge k leaves the registered ``cmd_ready`` at
+       1, so a command is taken at edge k+1 as the queue resets and is lost
+       with no event. ``s_axis_tready`` and ``s_axil_arready`` fail the same
+       way.
+     - serious
+     - Each ready and valid output is gated by its domain's registered reset.
+     - ``test=reset_core`` and ``test=reset_lite``, with a transfer offered
+       on every port of the domain on the edge at which the reset takes effect
+   * - DR-8
+     - With a first multiplexer level in each channel, about 615 signals pass
+       each 20 um channel mouth and about 1,500 wires cross the band's centre,
+       in a band that would be 70 to 80% full.
+     - serious
+     - One 32-bit bus per bank with all read multiplexing at the port side.
+       Bank-side registers and hold buffers in the channel mouths, units
+       spread into the channels under a density cap of about 60%, and M6 over
+       the macro rows for horizontal buses.
+     - congestion map and global-route overflow of the first placed runs in
+       ``runs/``, and ``scripts/check_floorplan.py``
+   * - DR-9
+     - The twenty SRAMs alone draw 2.4 W/mm². With every strap taken as a
+       source, the lateral drop in M8 and M9, most of the 3%, is not counted.
+     - serious
+     - Sign-off's power sources are the bump sites, pads on the M9 straps at
+       50 um pitch for each rail, VDD and VSS staggered, and the mesh is sized
+       against 3% from them.
+     - sign-off's ``ir`` check with the bump sites as sources
+   * - DR-10
+     - Registered at the port, ``lite_phase`` moved ``lite_clk`` one cycle off
+       the fabric's edge. Unregistered, it has about 340 ps to the early root
+       gate.
+     - serious
+     - It stays registered, and the SoC drives it one cycle earlier (sampled
+       high at core edge k+1, it makes ``lite_clk`` rise on edge k+2).
+     - check in each bench run that the AXI4-Lite outputs change only after
+       the expected ``lite_clk`` edges
+   * - DR-11
+     - A 35 um grid of spare groups loses its nodes to the macros. The far end
+       of a channel is 43 um from a group with the grid at the origin, 55 um
+       with it centred.
+     - serious
+     - Groups placed from the floorplan's geometry, in each channel, in rows
+       along the band and at its ends, about 28 in all.
+     - ``scripts/check_spares.py`` on the placed design
+   * - DR-12
+     - The unit estimates add to 46,500 cells. Taps, about five hold buffers on
+       each of 840 macro inputs, shift hold buffers and spares add about
+       10,000 later.
+     - minor
+     - The 50,000 is the synthesized count that sets ``LANES``, the
+       specification states the later growth and routed utilization near 60%,
+       and the macros are clocked about 60 ps ahead of the bank-side
+       registers to meet their hold with few buffers.
+     - per-unit counts of the first synthesis and the hold-buffer count after
+       the clock tree, in ``runs/``

@@ -1,0 +1,187 @@
+Integration notes
+=================
+
+The SoC places twelve copies of the tile ``vdsp_tile``, each a hard macro with
+its own power mesh on M8 and M9. A tile takes the core clock and the phase of
+the register clock, and exchanges samples with its west and east neighbours
+over AXI4-Stream. Its command and event ports face the modem's sequencer on the
+north side, and its register port joins the AXI4-Lite fabric there. The
+behaviour at the ports is specified in the Interface document, and the design
+in the Specification.
+
+Clocks
+------
+
+The tile has one clock input, ``clk``, at 850 MHz in function and 100 MHz in
+scan shift. The AXI4-Lite port runs on ``lite_clk``, which the tile makes from
+``clk`` with a clock gate. The SoC does not supply the 425 MHz clock itself.
+It supplies its phase on ``lite_phase``, a registered input on ``clk``, and
+``lite_clk`` then rises on the core edges at which the SoC's 425 MHz fabric
+clock rises. The fabric clock must be divided synchronously from the core
+clock and aligned with it at the tile.
+
+``lite_phase`` must be 1 at the core edge before each fabric edge and 0 at the
+fabric edge itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - core edge
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - ``lite_phase`` sampled
+     - 1
+     - 0
+     - 1
+     - 0
+     - 1
+     - 0
+   * - ``lite_clk`` and fabric clock rise
+     -
+     - yes
+     -
+     - yes
+     -
+     - yes
+
+``lite_clk`` is high only during the high phase of ``clk`` that follows
+those edges. The AXI4-Lite port samples its inputs and launches its outputs on
+the rising edges of ``lite_clk``. In scan shift the gate passes each ``clk``
+pulse.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``lite_rst_n`` the register port. Both
+are synchronous and active low, and the tile registers each at its port, so
+the SoC may drive them from ordinary registers on ``clk`` and on the fabric
+clock. They may be asserted and released independently and in either order.
+The minimum widths, the outputs during reset, what the other domain sees and
+the first cycle in which a transfer is taken again are given in the Interface
+document, section Resets. Bank contents survive a core reset, while the queue
+and any commands in it do not, so firmware must send those commands again.
+
+Port budgets
+------------
+
+The SoC must deliver each input and take each output within the budgets in
+the Specification, section Timing plan. A budget counts from the mean
+clock arrival at the tile's registers and assumes a ``BUFx4_ASAP7_75t_R``
+driver on each input and 5 fF on each output. Each port is registered inside
+the tile, and the port registers lie within 30 ps of the mean arrival. The
+Liberty views give the clock insertion delay, so the SoC's tree can balance
+the tile against its neighbours and the sequencer.
+
+Pins and layers
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers
+   * - west
+     - ``s_axis_`` (stream in)
+     - M4, M6
+   * - east
+     - ``m_axis_`` (stream out)
+     - M4, M6
+   * - north
+     - ``cmd_``, ``evt_``, ``s_axil_``, ``clk``, ``rst_n``, ``lite_rst_n``,
+       ``lite_phase``
+     - M5, M7
+   * - south
+     - ``scan_``
+     - M5, M7
+
+The stream pins lie within the height of the logic band, away from the macro
+rows. Signals inside the tile use M2 to M7, and the SoC routes no signal over
+the tile. M8 and M9 carry the tile's power mesh.
+
+Power
+-----
+
+The tile has one supply pair, VDD and VSS. M9 is the top metal, so the SoC's
+bumps land on the tile's own M9 straps. Each rail's bump sites are 50 um apart
+in both directions, and the VDD and VSS sites are staggered by 25 um. The
+SoC's bump map must place a bump of the right rail on each site that the
+tile's sign-off configuration lists, because the tile's static drop is signed
+off from those sites.
+
+The tile's limit is 3% of the supply, counted from the bumps, with each SRAM at
+3 mW. The drop in the package and bumps comes on top and must be budgeted at
+the SoC level. The tile is estimated at about 90 mW under the sustained
+workload, of which the twenty SRAMs take 60 mW, until its power is measured.
+With its clocks running and its queue empty, the tile's standard-cell power
+must not exceed 15% of its figure under that workload, as the modem's idle
+budget assumes.
+
+Scan
+----
+
+The tile has sixteen scan chains between ``scan_in[15:0]`` and
+``scan_out[15:0]``, shifted at 100 MHz with ``scan_en`` at 1. Their budgets are
+4 ns of the 10 ns period on all ports. The scan flops have only an inverted
+output, so a chain can invert its data, and the test patterns must be made
+from the delivered netlist. ``scan_en`` must be 0 in function.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - GDS
+     - the layout, with the macros merged in
+   * - LEF
+     - the abstract, with pins and blockages
+   * - Liberty
+     - timing models at the slow and the fast corner, each written alone
+   * - netlist
+     - the routed Verilog netlist, with scan
+   * - SPEF
+     - parasitics extracted from the routed layout
+   * - SDC
+     - the constraints of ``func`` and ``shift``
+
+Steppings
+---------
+
+Two steppings are delivered. B1 is a metal-only respin of A0 that takes effect
+once firmware has validated its release rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0
+     - B1
+   * - source banks of a command
+     - released when the command completes
+     - released when its last read issues
+   * - ``ERROR`` bit 15
+     - reserved, reads 0
+     - sticky saturation flag of the lanes and add/subtract, write 1 to clear
+   * - layout
+     -
+     - differs from A0 only on V1 and above
+   * - outline, pins and LEF
+     - as A0
+     - as A0
+   * - timing and limits
+     -
+     - signed off at the same limits, with its own views
+
+In B1 a command that writes into another command's source banks can issue as
+soon as that command's last read has issued. The results are the same, but a
+later command can then complete first, so completion events may arrive in a
+different order than in A0.

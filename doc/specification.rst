@@ -1,0 +1,628 @@
+Specification
+=============
+
+The vector DSP tile ``vdsp_tile`` is one of twelve identical tiles in the
+baseband SoC of a 5G small cell. The modem's control core sends it 128-bit
+vector commands, and a command queue and dispatcher issue them to the units,
+which work on sample vectors held in twenty SRAM banks. The tile is built in
+ASAP7 for 850 MHz, with about 50,000 standard cells at two lanes and twenty
+``fakeram7_256x32`` macros. It is hardened flat as one level, because a flat
+run takes minutes at this size, flat timing needs no assembly, and the metal
+respin of the B1 stepping then touches one database.
+
+The method follows "A Flexible and Fast Software Implementation of the FFT on
+the BPE Platform". The lanes use the serial butterfly of its section IV.A, the
+banks and parallel lanes follow section IV.E, and the dispatcher releases
+resources as in section III.A. The behaviour at the ports and registers is
+specified in the Interface document, and the modules and their interfaces in
+the Microarchitecture document. This document gives the rest of the design,
+with its sizes, margins and budgets.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - core clock ``clk``
+     - 1,176 ps (850 MHz) at the slow corner, SS, 0.63 V, 100 C
+   * - register clock ``lite_clk``
+     - 2,353 ps (425 MHz), divided synchronously from ``clk``
+   * - scan shift clock
+     - 10 ns (100 MHz)
+   * - clock uncertainty
+     - 35 ps for setup, 8 ps for hold
+   * - on-chip variation
+     - 5% early and late on cells and nets, 10% on the macros
+   * - modes
+     - ``func`` and ``shift``
+   * - scan
+     - 16 chains, none more than 10% longer than the shortest, with clock
+       gating throughout
+   * - outline
+     - about 3:2, at 53% starting utilization of cells and macros
+   * - pin edges
+     - stream in west, stream out east, command, event and AXI4-Lite north
+   * - layers
+     - M2 to M7 for signals, M8 and M9 for power
+   * - threshold voltage
+     - SLVT in at most 25% of cells
+   * - idle power
+     - standard-cell power with clocks running and the queue empty at most
+       15% of that of the sustained workload
+   * - static IR drop
+     - at most 3% of the supply on each rail, with each SRAM at 3 mW
+   * - spare cells
+     - at least 2% of standard-cell area, a group within 25 um of any point
+       of the logic area, spare flops clocked and on the chains
+   * - lane latency
+     - at most 15 cycles from a lane's first operand read to its first result
+       write
+   * - 1,024-point FFT
+     - at most 2,660 cycles at two lanes, from the handshake of the first
+       stage command to the last completion event
+   * - B1 changes
+     - at most 30 gates each, all from spare cells, with the layers through M1
+       unchanged
+
+The port budgets are given under `Timing plan`_.
+
+Sizing
+------
+
+The parameter ``LANES`` sets the size. It was planned at 2 and may be 1, 2
+or 4, whichever brings the first synthesis nearest 50,000 cells. Each lane has
+two twiddle banks, so the tile holds ``16 + 2 x LANES`` macros (twenty at two
+lanes). A transform stage of N points takes ``N / LANES`` cycles, so a
+1,024-point transform of five radix-4 stages takes 2,560 cycles at two lanes
+and 1,280 at four, plus fill. The sizes, budgets and floorplan below are
+worked out at two lanes.
+
+Clocks and modes
+----------------
+
+The tile has one clock input, ``clk``, which runs at 1,176 ps in ``func`` and
+10 ns in ``shift``. ``lite_clk`` is made from ``clk`` by the root clock gate
+``u_lite_gate``, whose enable is ``lite_phase_q``, the port register of
+``lite_phase``. ``lite_clk`` therefore rises on every second core edge and is
+high for the high phase of ``clk`` (SDC ``-edges {1 2 5}``). The Interface
+document, section Clocks, gives the edge on which it rises. Registering
+``lite_phase`` costs a cycle, which the SoC recovers by driving it one cycle
+ahead. The gate's enable then has a full period less the insertion delay of
+the tree, since the root gate sees the clock about 330 ps (an estimate until
+the tree is built) before the registers. Unregistered, it would have about
+340 ps after its 470 ps budget.
+
+Both clocks leave one tree root, so the crossings between them are synchronous
+and timed. A path between the two clocks is timed over one core period, the
+tightest pairing of their edges. There are no asynchronous clocks.
+
+``func`` holds ``scan_en`` at 0 by case analysis and ``shift`` holds it at 1.
+In ``shift`` the test enable of the clock gates passes each pulse, so
+``lite_clk`` follows ``clk``. Capture runs at speed and is covered by the
+timing of ``func``.
+
+Resets
+------
+
+``rst_n`` belongs to ``clk`` and ``lite_rst_n`` to ``lite_clk``. Both are
+synchronous and active low, because no ASAP7 scan flop has an asynchronous
+reset. Each is registered once at its port (``rst_q`` in the top, the lite
+reset register in ``vdsp_regs``) and then fanned out as a timed net.
+
+A synchronous reset needs clock edges. The root clock gates are therefore open
+while its domain's registered reset is active, and synthesis keeps the reset
+inside the enables of the leaf gates it adds. The minimum reset widths of the
+Interface document, section Resets, cover the port register, the register
+that enables the root gate and the first gated edge, with margin.
+
+The ready and valid outputs (``cmd_ready``, ``s_axis_tready``,
+``m_axis_tvalid``, ``evt_valid`` and the AXI4-Lite ready and valid outputs)
+are gated by their domain's registered reset. No handshake can then complete
+on the edge at which the reset takes effect, which would otherwise lose a
+command without an event. What the other domain sees while one is in reset is
+given in the Interface document.
+
+Memories
+--------
+
+A bank word holds one complex sample, I in bits 31:16 and Q in bits 15:0. The
+sixteen data banks DB0 to DB15 form group A (DB0 to DB7) and group B (DB8 to
+DB15). A group holds 2,048 samples, so a 2,048-point vector fills a group and
+its ping-pong pair fills both. A vector lies in an aligned bank set of two,
+four or eight banks, normally the smallest that holds it. Within a set, the
+bank of an element is an XOR fold of the bit groups of its address (Interface
+document, section Bank sets). Consecutive and bit-reversed pairs, strides
+that are multiples of eight, and the lockstep accesses of the lanes then fall
+in different banks. The split of the reference (section IV.E) keeps each
+vector in consecutive locations and so limits the butterflies that can run in
+parallel in early stages. The fold lets all lanes run in all stages.
+
+The reference model (``python3 -m model.banks``) sweeps every pattern, stride,
+size and bank set that the command format allows, for each unit that makes
+two accesses in a cycle (lane group, stream in, stream out, add/subtract). An
+assertion in the crossbars checks in simulation that no bank sees two accesses
+in a cycle. A two-operand command whose operand sets overlap is rejected with
+an error event.
+
+The twiddle banks are two per lane, TW0 to TW3 at two lanes. Both banks of
+lane ``l`` hold the same quarter-wave cosine table of 512 16-bit entries, two
+to a word, which serves transforms up to 2,048 points. The lane reads cos θ
+from bank ``2l`` and sin θ as cos(π/2 − θ) from bank ``2l + 1`` in the same
+cycle. Angles that are multiples of π/2 are decoded and not read, because
+entry 512 is beyond the table and 1.0 has no 16-bit value. The multiply by
+±1 or ±j then becomes a swap and negate. The twiddle banks also hold the
+coefficients of the element and dot products. They are loaded by stream in,
+which writes each word to all twiddle banks.
+
+Each macro sits behind the ``vdsp_sram`` wrapper. The macro's only Liberty
+view is typical (0.7 V, 25 C), so its timing carries a 10% derate, and any
+figure that rests on it is an estimate.
+
+A command owns the banks that it names, as source or destination, from issue
+until release, and its source and destination sets must not overlap. Two
+commands never share a bank. In A0 a command's banks are released when it
+completes. In B1 its source banks are released when its last read issues.
+Lane-group commands, and stream in to the twiddle set, also own the twiddle
+banks.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - code
+     - read ports
+     - write ports
+     - root gate
+     - cells (estimate)
+   * - ``vdsp_cmdq``
+     -
+     -
+     -
+     -
+     - 2,500
+   * - ``vdsp_dispatch``
+     -
+     -
+     -
+     -
+     - 1,500
+   * - ``vdsp_lane`` (each)
+     - 0
+     - 1 data, 2 twiddle
+     - 1
+     - ``u_gate_lanes``
+     - 9,000
+   * - ``vdsp_addsub``
+     - 1
+     - 2
+     - 1
+     - ``u_gate_addsub``
+     - 1,500
+   * - ``vdsp_cordic``
+     - 2
+     - 1
+     - 1
+     - ``u_gate_cordic``
+     - 5,000
+   * - ``vdsp_codegen``
+     - 3
+     - 1
+     - 1
+     - ``u_gate_codegen``
+     - 2,500
+   * - ``vdsp_sin``
+     - 4
+     -
+     - 2
+     - ``u_gate_sin``
+     - 1,500 with ``vdsp_sout``
+   * - ``vdsp_sout``
+     - 5
+     - 2
+     -
+     - ``u_gate_sout``
+     -
+   * - ``vdsp_rxbar``, ``vdsp_wxbar``
+     -
+     -
+     -
+     -
+     - 12,000
+   * - ``vdsp_evtq``
+     -
+     -
+     -
+     -
+     - 500
+   * - ``vdsp_regs``
+     -
+     -
+     -
+     - ``u_lite_gate``
+     - 1,500
+
+The estimates add to 46,500 cells at two lanes. Taps, hold buffers on the
+macro inputs and the scan paths, the clock tree, repair and spare cells add
+about 10,000 more after synthesis.
+
+A command names one unit. Code 0 is the lane group, which runs one transform
+stage (or one element or dot product) on all lanes in lockstep, from one
+address sequence with a per-lane offset. The lane is a serial radix-2/4
+butterfly (``vdsp_bfly``) chained into a complex multiply and accumulate
+(``vdsp_cmac``), as the butterfly and multiply instructions of the reference
+(section IV.A). It takes one input and gives one output a cycle.
+
+A radix-4 transform ends in digit-reversed order. The radix-4 butterfly
+therefore writes its outputs 1 and 2 in swapped slots, so that each
+transform, the mixed-radix 2,048-point one included, ends in plain
+bit-reversed order. The reader undoes it with the bit-reversed pattern (stream
+out, or the next command's read). The lanes cannot write in natural order
+themselves, because their reversed writes would meet in one bank.
+
+A command may take its first operand from another unit instead of its banks.
+Its producer must then be the next entry of the queue, and the dispatcher
+checks and marks the pair in one cycle. The consumer thus never holds banks
+while it waits for a producer that cannot issue. The pair passes samples over
+a valid/ready link that bypasses the banks, as the chained instructions of the
+reference (section III.A). The Interface document gives the rejection codes
+for a consumer without its producer and for a pair whose banks overlap.
+
+Arithmetic
+----------
+
+Samples are 16-bit two's complement I/Q pairs, and results saturate to 16 bits
+with a saturation flag per command (Interface document, section Operations).
+The lane's arithmetic, the FFT stage sequence, the twiddle exponents and the
+twiddle table are specified in the Lane arithmetic document. The arithmetic
+of the add/subtract, CORDIC and code generator units is specified in the Unit
+arithmetic document. The reference model in ``model/`` follows both bit for
+bit.
+
+Lane pipeline
+-------------
+
+The lane latency is counted from the edge at which a data bank takes the lane
+group's first read to the edge at which a data bank takes the command's first
+result. It must not exceed 15 cycles. The pipeline below takes 13, with each
+cycle's work captured at the edge that ends it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0
+     - read address at the bank
+   * - 1
+     - macro read, bank-side register
+   * - 2
+     - port-side crossbar register, lane input
+   * - 3 to 5
+     - remaining radix-4 inputs
+   * - 6
+     - butterfly output 0
+   * - 7
+     - block scaling and rounding
+   * - 8 to 10
+     - complex multiply, with the twiddle read from cycle 5
+   * - 11
+     - accumulate, round, saturate
+   * - 12
+     - write crossbar register
+   * - 13
+     - macro write
+
+A 1,024-point radix-4 transform is five lane-group commands. Each stage waits
+for the banks of the one before, so the stages run one after the other. The
+budget of a stage, from its first read to the next stage's first read, is
+below. The dispatcher's part follows from the release timing in the Interface
+document, section Issue and release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interval
+     - cycles
+   * - first read to last read, one element per lane a cycle
+     - 511
+   * - last read to last write (lane latency)
+     - 13
+   * - last write to the next issue (completion, release, issue)
+     - 3
+   * - issue to first read (broadcast register, reader start)
+     - 3
+   * - stage
+     - 530
+
+With about 5 cycles from the first handshake to the first read and 2 from the
+last completion to the event port, the budget for five stages is about 2,650
+cycles. That leaves about 10 cycles of the 2,660-cycle limit. Note that the lane's two spare
+cycles of latency cannot be spent, since they would cost 10 cycles over five
+stages. The bench run ``test=workload`` measures the figure
+(``FIGURE fft1024_cycles``).
+
+Dispatcher
+----------
+
+The dispatcher holds the head of the queue, and the entry behind it for a
+chained pair, in registers. In one cycle it checks the unit's busy bit and the
+AND of the bank busy bits with the command's bank masks, issues, pops the
+queue and sets the busy bits. This loop must close in one cycle so that
+commands issue back to back, which keeps short transforms efficient. Checks
+that need only the head are made when an entry becomes head and kept in
+registers, to keep the loop short.
+
+Releases are registered and take effect in the next cycle. The issued command
+goes to the units through one broadcast register, so the units start a cycle
+after issue and the wide fan-out to the units and crossbar ports lies outside
+the loop. As in the reference (section III.A), unit latencies are invisible to
+firmware, since a busy bit stays set until its unit releases it.
+
+Protocol models
+---------------
+
+Ownership, release and chaining are model-checked in Murphi before the
+dispatcher RTL is written, with ``make model``, outside CI. A message model
+covers the dispatcher, the units, the banks and chained pairs, and treats a
+message that a state does not expect as an error. A pipeline model follows the
+queue head, the issue-and-mark loop, the broadcast register, the registered
+release and the units' reads and writes cycle by cycle. Both run under the A0
+and the B1 release rule and check ownership, data, order and deadlock. What
+each model leaves out is listed here with the models.
+
+Floorplan
+---------
+
+The ``fakeram7_256x32`` macro is 8.36 by 42 um, with its 75 signal pins on M4
+along one long side. It blocks M1 to M4 only, so wires on M5 and above can
+cross it. Twenty macros take 7,022 um². The outline follows from the first
+synthesis, and the sizes below are those of the planned core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - derivation
+   * - core
+     - 195 x 130 um
+     - (cells + macros) / 0.53 at 3:2, with about 6,400 um² of synthesized
+       cells
+   * - macro rows
+     - two rows of ten, flush with the south and north core edges
+     - 2 x 42 um of the height
+   * - logic band
+     - 46 um
+     - 130 − 2 x 42
+   * - channel
+     - about 22 um
+     - (195 − 10 x 8.36) / 5, with the pairs back to back
+   * - free area
+     - 18,300 um²
+     - band 8,970 and channels 9,360
+   * - die
+     - core plus a margin of about 1 um on each side for the pins
+     -
+
+Each row is five facing pairs. The west macro of a pair is mirrored (MY) and
+the east one is not (R0), so their pins face the channel between them. Group A
+and TW0, TW1 form the south row, and group B and TW2, TW3 the north row, with
+the twiddle banks in the centre pair of each row. Each ping-pong stage then
+reads one row and writes the other. A channel carries the pins of its two
+macros, about 150 signals, into its mouth, which has about 1,400 vertical
+tracks on M3, M5 and M7.
+
+The lanes sit in the centre of the band, each beside its twiddle banks. Stream
+in sits at the west end and stream out at the east end, with CORDIC,
+add/subtract and the code generator between them. The queue, dispatcher,
+event queue and register block sit in the north centre of the band, under the
+north pins. The synthesized cells alone would fill the band to about 72%.
+At the routed utilization of about 60%, with the later 10,000 cells, they take
+about 8,200 um², which would fill it to 91%. The units therefore spread into
+the channels, and the local density is held to about 60%, which gives room
+for about 11,000 um² of cells.
+
+The crossbars are split between bank side and port side. Each bank's read data
+are registered beside the macro and run to the units as one 32-bit bus, and
+all read multiplexing is at the port side beside each unit. A multiplexer
+level in the channels would multiply the wires leaving them. The channel
+mouths keep the bank-side registers and room for the hold buffers on the macro
+inputs. Horizontal crossbar buses may use M6 over the macro rows as well as
+the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layers
+   * - north
+     - ``cmd_``, ``evt_``, ``s_axil_``, ``clk``, ``rst_n``, ``lite_rst_n``,
+       ``lite_phase``
+     - 257
+     - M5, M7
+   * - west
+     - ``s_axis_``
+     - 67
+     - M4, M6
+   * - east
+     - ``m_axis_``
+     - 67
+     - M4, M6
+   * - south
+     - ``scan_``
+     - 33
+     - M5, M7
+
+The north and south pins run over the macro rows on M5 and M7. The stream
+pins lie within the height of the logic band, 67 pins in 46 um on two layers.
+
+Clock tree and scan
+-------------------
+
+One tree is built from ``clk``. Its root gates are ``u_lite_gate`` and one
+gate per unit (``u_gate_lanes``, ``u_gate_addsub``, ``u_gate_cordic``,
+``u_gate_codegen``, ``u_gate_sin``, ``u_gate_sout``), each behind
+``vdsp_clkgate``. A unit's gate is enabled by a register in the ungated domain
+that is set while the unit is busy or the core reset is active. The enable
+thus has most of the period against the early clock at the root. Synthesis
+adds leaf gates throughout. With the queue empty, all unit gates are closed.
+
+The macros' clock pins join the register tree about 60 ps ahead of the
+bank-side registers. A macro input needs 50 ps of hold plus the 8 ps
+uncertainty, which the early clock offsets, so few of the 840 macro inputs
+need hold buffers. The early clock takes 60 ps from the address and write-data
+paths into the macro, which keep about 1,030 ps, and adds it to the read path
+(see `Timing plan`_). Port registers stay within 30 ps of the mean clock arrival, since the
+port budgets count from it.
+
+Scan uses mux-D flops (SDFH) in sixteen chains, stitched by location after a
+first placement. No chain may be more than 10% longer than the shortest. The
+SDFH flop has only an inverted output, so data can be inverted along a chain.
+Spare flops are clocked by ``clk`` and sit on the chains. A chain that crosses
+between clock gates gets a lockup latch where the skew needs one, and
+``scan_en`` gets a buffer tree.
+
+Timing plan
+-----------
+
+Setup and hold are timed in both modes at the slow corner (SS, 0.63 V,
+100 C) and at the fast corner, with 5% on-chip variation on cells and nets and
+10% on the macros. The port budgets count from the mean clock arrival at the
+registers, with a ``BUFx4_ASAP7_75t_R`` driver on each input and 5 fF on each
+output. The time inside the tile is the period less the budget and the setup
+uncertainty, before the derate and the port register's setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside
+     - inside the tile
+   * - ``s_axis_``, ``m_axis_``
+     - ``clk``
+     - 530 ps
+     - 611 ps
+   * - ``cmd_``, ``evt_``, ``rst_n``, ``lite_phase``, ``scan_`` in ``func``
+     - ``clk``
+     - 470 ps
+     - 671 ps
+   * - ``s_axil_``
+     - ``lite_clk``
+     - 1,290 ps
+     - 1,028 ps
+   * - ``lite_rst_n``
+     - ``lite_clk``
+     - 470 ps
+     - 1,848 ps
+   * - every port in ``shift``
+     - ``clk``
+     - 4 ns
+     - 5,965 ps
+
+A path between registers has 1,141 ps after the setup uncertainty, and about
+1,080 ps for logic and wire once the derate and setup are taken. The macro
+read takes 218 ps in the typical view and 240 ps with the derate (an
+estimate), and it ends at the bank-side register beside the macro. With the
+macro clock 60 ps early, that path has over 800 ps to spare.
+
+LVT is the base threshold voltage and RVT may be used where timing allows.
+SLVT is used only by timing repair and stays under 25% of cells. The first
+placed run with scan, clock gates, derates and uncertainty must come within 5%
+of the period (59 ps) before the RTL is frozen. Each timing exception carries
+a written reason, and none is a blanket false path.
+
+Power
+-----
+
+With the queue empty, the unit gates are closed, so idle power is the
+ungated trunk, the queue, dispatcher, event queue and register block, the
+``lite_clk`` tree, and leakage. This must stay within 15% of the standard-cell
+power of the sustained workload. The bench runs ``test=idle`` and
+``test=workload`` give the activity for the two figures. The root gates sit
+near the tree root so that the ungated trunk stays short. Leakage grows
+quickly with SLVT, which is one more reason to hold it to repair.
+
+The power mesh is on M8 and M9 over the M1 and M2 rails, with via stacks
+between them. M9 is the top metal, so the SoC's bumps land on the tile's
+straps. Static drop is therefore counted from the bump sites, which sign-off
+takes as its power sources. They are pads on the M9 straps, 50 um apart for
+each rail, with the VDD and VSS sites staggered by 25 um, and about ten of
+each rail fall on the core. Feeding every strap as a source would leave out
+the lateral drop in M8 and M9, which is most of the budget at this density.
+
+The twenty macros at 3 mW each draw 60 mW, 2.4 W/mm² over the core. With the
+logic, the plan assumes about 3.5 W/mm² (an estimate until the workload's
+power is measured), about 90 mW or 125 mA per rail at 0.7 V. The 3% limit is
+21 mV at 0.7 V. The mesh is sized against it from the bump sites.
+
+Spare cells
+-----------
+
+Spare cells take at least 2% of the standard-cell area, about 160 um² at the
+routed size. A group must lie within 25 um of any point of the logic area. A
+regular grid loses its nodes to the macros, so the groups are placed from the
+floorplan's geometry. One group sits in the middle of each channel, where the
+farthest point is √(21² + 11²) = 24 um away. Two rows of groups run along the
+band, each 11.5 um (a quarter of the band's height) from its nearer edge. No
+point of the band is more than 11.5 um across from a row, so groups in a row
+may be up to 2 x √(25² − 11.5²) = 44 um apart. At eight groups a row they are
+about 24 um apart, which leaves margin for legalization. Groups
+at both ends of the band complete the cover, about 28 groups in all, of about
+6 um² each.
+
+The groups hold a mix of gates and flops, so that a B1 change of up to 30
+gates can be drawn from the groups nearest its logic. The spare flops are
+clocked and on the scan chains, and spare inputs are tied.
+
+B1 stepping
+-----------
+
+A0 is delivered without the B1 changes, which follow once firmware has
+validated the new release rule. Both changes are built into A0 so that each
+is a few gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point in A0
+     - use in A0
+     - use in B1
+   * - each unit's registered last-read pulse
+     - read-side clock-gate enable
+     - source release
+   * - the dispatcher's registered source-release pulse per unit
+     - kept, unused for release
+     - releases the command's source banks
+   * - registered saturation flag of the lanes and add/subtract
+     - completion event bit 14
+     - also sets the sticky flag
+   * - ``ERROR`` register, write-one-to-clear
+     - bit 15 reserved, reads 0
+     - bit 15 is the sticky saturation flag
+
+The first change frees a command's source banks when its last read issues
+instead of when it completes, so a following writer can start earlier. The
+release takes effect in the cycle after the unit's last-read pulse, as a
+completion's does in A0, and the unit and destination banks are still
+released at completion. The second adds a sticky
+saturation flag in ``ERROR`` bit 15, set by either lane or by add/subtract
+with its completion and cleared by writing 1 over AXI4-Lite. As for the other
+bits, a set in the same cycle as a clear wins.
+
+Each change uses at most 30 gates, all from spare cells. No cell is added,
+moved or removed, and the layers through M1 are identical to A0, so the B1
+layout differs from A0 only on V1 and above. The A0 RTL and scripts stay as
+they are. The change to the RTL is a patch in ``eco/`` that make applies to a
+copy, and the ECO is a script on the A0 database. Each change is proved
+equivalent to the patched RTL, and B1 is signed off at the same limits, as the
+variant ``stepping = b1`` of the tile's sign-off configuration with its own
+frozen table.
