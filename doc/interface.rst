@@ -111,10 +111,10 @@ Resets
 
 Both resets are synchronous and active low, and each is registered once at
 its port. ``rst_n`` must be held low for at least 4 ``clk`` cycles and
-``lite_rst_n`` for at least 4 ``lite_clk`` cycles. A reset takes effect one
-edge after it is first sampled low: at that edge every ready and valid output
-of its domain falls, so no handshake of that domain completes on the
-following edge. The first transfer after a reset can complete on the second
+``lite_rst_n`` for at least 4 ``lite_clk`` cycles. Every ready and valid
+output of a domain is 0 from the edge that first samples its reset low. The
+reset takes effect at the next edge, and no handshake of that domain
+completes on it. The first transfer after a reset can complete on the second
 edge after the reset is first sampled high.
 
 .. list-table::
@@ -358,14 +358,22 @@ event with its tag and the code below is sent.
    * - 4
      - invalid length or pattern: length 0 or over 2,048, a pattern other than
        linear with a length that is not a power of two, a shift out of range,
-       or an FFT length outside 16 to 2,048
+       an FFT length outside 16 to 2,048, an FFT stage whose source is not
+       constant-geometry with shift op + 1 or whose destination is not
+       linear, or a lane-group length that is not a power of two of at least
+       ``LANES``
    * - 5
      - a chained command whose next queue entry is not a command of
        ``chain_unit``
    * - 6
-     - a chained pair whose bank sets overlap, or whose units cannot be
-       chained (FFT stages, stream out as producer, stream in as consumer, or
-       a producer that is itself chained)
+     - a chained pair whose bank sets overlap, whose element counts differ,
+       whose producer fails its own checks, or whose units cannot be chained
+       (FFT stages, stream out as producer, stream in or code
+       generation as consumer, or a producer that is itself chained)
+
+A ``chain_unit`` above 5 is code 1. Where several checks fail, the lowest
+code is sent. A rejection removes the head alone, so the producer behind a
+rejected consumer is then checked and run as an ordinary command.
 
 Issue and release
 ~~~~~~~~~~~~~~~~~
@@ -420,9 +428,10 @@ be pending, so the queue never overflows.
 Registers
 ---------
 
-The AXI4-Lite port has 12-bit byte addresses and 32-bit data. Reads and
-writes of mapped registers answer OKAY, and of other addresses SLVERR with
-read data 0. Write strobes other than ``4'b1111`` act on the lanes given.
+The AXI4-Lite port has 12-bit byte addresses and 32-bit data, and address
+bits 1:0 are ignored. Reads and writes of mapped registers answer OKAY (a
+write to a read-only register changes nothing), and of other addresses SLVERR
+with read data 0. Write strobes other than ``4'b1111`` act on the lanes given.
 Write address and write data may arrive in either order; reads and writes are
 served one at a time, a read first when both are waiting.
 

@@ -354,9 +354,9 @@ The dispatcher holds the head of the queue, and the entry behind it for a
 chained pair, in registers. In one cycle it checks the unit's busy bit and the
 AND of the bank busy bits with the command's bank masks, issues, pops the
 queue and sets the busy bits. This loop must close in one cycle so that
-commands issue back to back, which keeps short transforms efficient. Checks
-that need only the head are made when an entry becomes head and kept in
-registers, to keep the loop short.
+commands issue back to back, which keeps short transforms efficient. All
+checks are computed from the head and next registers inside the loop, which
+meets the clock in trial synthesis with about 400 ps to spare.
 
 Releases are registered and take effect in the next cycle. The issued command
 goes to the units through one broadcast register, so the units start a cycle
@@ -373,8 +373,12 @@ covers the dispatcher, the units, the banks and chained pairs, and treats a
 message that a state does not expect as an error. A pipeline model follows the
 queue head, the issue-and-mark loop, the broadcast register, the registered
 release and the units' reads and writes cycle by cycle. Both run under the A0
-and the B1 release rule and check ownership, data, order and deadlock. What
-each model leaves out is listed here with the models.
+and the B1 release rule and check ownership, data, order and deadlock. Each
+model has two units, two banks of one word and three commands of one or two
+elements, with a unit pipeline of two stages instead of the lane's fourteen.
+Field checks, bank sets of several banks, the twiddle banks, resets, the
+register port and the event queue are left out and are covered by the unit
+bench of the dispatcher. The findings are in the dispatcher models document.
 
 Floorplan
 ---------
