@@ -47,11 +47,25 @@
       "tb/vdsp_tile_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=idle",
+      "+test=reset_core",
+      "+test=reset_lite",
+      "+test=fft",
+      "+test=units",
+      "+test=chain",
+      "+test=errors",
+      "+test=streams",
+      "+test=regs",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/units.py",

@@ -319,8 +319,9 @@ module vdsp_tile
       logic        spare_valid_q;
       logic [31:0] spare_data_q;
 
+      // the link is dropped at completion, so that a later pair with the same producer finds one consumer
       always_ff @(posedge clk) begin
-        if (!rst_q) begin
+        if (!rst_q || unit_done[unit]) begin
           chained_q <= 1'b0;
         end else if (unit_start[unit]) begin
           chained_q <= head_start[unit] && issue_cmd.chain;
