@@ -38,6 +38,7 @@ SCRIPT_MAGIC = 0xA5
 
 FIGURE_START = 1
 FIGURE_STOP = 2
+TIMED = 4
 
 REG_STATUS = 0x008
 REG_ERROR = 0x00C
@@ -167,8 +168,8 @@ class Scenario:
     def write_register(self, address, value, strobes=0xF, response=0):
         self.emit(ACTION_WRITE, address | response << 16 | strobes << 20, value)
 
-    def streams(self, gaps, backpressure):
-        self.emit(ACTION_STREAMS, 0, int(gaps) | int(backpressure) << 1)
+    def streams(self, gaps, backpressure, stalls=False):
+        self.emit(ACTION_STREAMS, 0, int(gaps) | int(backpressure) << 1 | int(stalls) << 2)
 
     def check_registers(self):
         self.barrier(8)
@@ -183,13 +184,14 @@ class Scenario:
 
     # stream beats
 
-    def in_beats(self, values, words=False, tlast_beat=None):
+    def in_beats(self, values, words=False, tlast_beat=None, late_last=False):
         per_beat = 1 if words else 2
         beats = [values[k:k + per_beat] for k in range(0, len(values), per_beat)]
         last = len(beats) - 1 if tlast_beat is None else tlast_beat
         for index, pair in enumerate(beats):
             data = pair[0] | (pair[1] if len(pair) > 1 else self.random.getrandbits(32)) << 32
-            self.beats_in.append((int(self.full_rate and index > 0), int(index == last), data))
+            late = late_last and index == len(beats) - 1
+            self.beats_in.append((int(late), int(self.full_rate and index > 0), int(index == last), data))
 
     def out_beats(self, values):
         beats = [values[k:k + 2] for k in range(0, len(values), 2)]
@@ -224,22 +226,22 @@ class Scenario:
         self.out_beats(values)
         return values
 
-    def addsub(self, op, src_a, src_b, dst, length, pattern=LINEAR, shift=0, dst_pattern=LINEAR, dst_shift=0):
+    def addsub(self, op, src_a, src_b, dst, length, pattern=LINEAR, shift=0, dst_pattern=LINEAR, dst_shift=0, flags=0):
         tag = self.next_tag()
         a = self.read_vector(src_a, length, pattern, shift)
         b = self.read_vector(src_b, length, pattern, shift)
         results, saturated = units.addsub(op, a, b)
         self.command(command_word(UNIT_ADDSUB, op, tag, src_a, src_b, dst, length, pattern, shift, dst_pattern, dst_shift),
-                     done_event(UNIT_ADDSUB, tag, saturated))
+                     done_event(UNIT_ADDSUB, tag, saturated), flags)
         self.write_vector(dst, results, dst_pattern, dst_shift)
         return results
 
-    def cordic(self, op, src, dst, length, pattern=LINEAR, shift=0, dst_pattern=LINEAR, dst_shift=0):
+    def cordic(self, op, src, dst, length, pattern=LINEAR, shift=0, dst_pattern=LINEAR, dst_shift=0, flags=0):
         tag = self.next_tag()
         results = units.cordic(op, self.read_vector(src, length, pattern, shift))
         self.command(command_word(UNIT_CORDIC, op, tag, src_a=src, dst=dst, length=length, src_pattern=pattern,
                                   src_shift=shift, dst_pattern=dst_pattern, dst_shift=dst_shift),
-                     done_event(UNIT_CORDIC, tag))
+                     done_event(UNIT_CORDIC, tag), flags)
         self.write_vector(dst, results, dst_pattern, dst_shift)
         return results
 
@@ -381,6 +383,23 @@ class Scenario:
             self.write_vector(dst, results, dst_pattern, dst_shift)
         return results
 
+    def chain_correlate(self, dst, producer, shift_out, seed, late_last=False):
+        """correlation fed by the producer, with the last stream-in beat held back if asked"""
+        length = producer["length"]
+        values, saturated = self.producer_stream(producer)
+        results, _ = units.codegen(1, length, 0, shift_out, seed, values)
+        consumer_tag = self.next_tag()
+        producer_tag = self.next_tag()
+        word, unit = self.producer_word(producer, producer_tag)
+        self.command(command_word(UNIT_CODEGEN, 1, consumer_tag, dst=dst, length=length, param1=shift_out, param2=seed,
+                                  chain=1, chain_unit=unit),
+                     done_event(UNIT_CODEGEN, consumer_tag))
+        self.command(word, done_event(unit, producer_tag, saturated and unit in (UNIT_LANES, UNIT_ADDSUB)))
+        if producer["kind"] == "sin":
+            self.in_beats(producer["values"], late_last=late_last)
+        self.write(dst, 0, results[0])
+        return results[0]
+
     def chain_cordic(self, op, dst, producer):
         """CORDIC fed by stream in"""
         length = producer["length"]
@@ -405,8 +424,8 @@ class Scenario:
         lines.append(f"{0:048x}")
         (CASES / f"{self.name}.script.hex").write_text("\n".join(lines) + "\n")
         lines = [HEADER, f"{len(self.beats_in):017x}"]
-        for contiguous, last, data in self.beats_in:
-            lines.append(f"{contiguous << 65 | last << 64 | data:017x}")
+        for late, contiguous, last, data in self.beats_in:
+            lines.append(f"{late << 66 | contiguous << 65 | last << 64 | data:017x}")
         (CASES / f"{self.name}.in.hex").write_text("\n".join(lines) + "\n")
         lines = [HEADER, f"{len(self.beats_out):017x}"]
         for contiguous, upper_care, last, data in self.beats_out:
@@ -512,7 +531,8 @@ def unit_operations():
     scenario.stream_in(bank_set(2, 0), a)
     scenario.stream_in(bank_set(2, 2), b)
     for op in range(4):
-        scenario.addsub(op, bank_set(2, 0), bank_set(2, 2), bank_set(2, 4 + 2 * (op % 2)), 64)
+        scenario.barrier()
+        scenario.addsub(op, bank_set(2, 0), bank_set(2, 2), bank_set(2, 4 + 2 * (op % 2)), 64, flags=TIMED)
         scenario.stream_out(bank_set(2, 4 + 2 * (op % 2)), 64)
     small = random_samples(generator, 32, 1000)
     scenario.stream_in(bank_set(2, 8), small)
@@ -526,7 +546,8 @@ def unit_operations():
     cordic_inputs += random_samples(generator, 64 - len(cordic_inputs), 32767)
     scenario.stream_in(bank_set(4, 0), cordic_inputs)
     for op in range(3):
-        scenario.cordic(op, bank_set(4, 0), bank_set(4, 4), 64)
+        scenario.barrier()
+        scenario.cordic(op, bank_set(4, 0), bank_set(4, 4), 64, flags=TIMED)
         scenario.stream_out(bank_set(4, 4), 64)
     scenario.cordic(0, bank_set(4, 0), bank_set(2, 8), 64, BITREV, 0, CONSTGEO, 1)
     scenario.stream_out(bank_set(2, 8), 64)
@@ -549,6 +570,18 @@ def unit_operations():
     scenario.correlate(bank_set(2, 12), bank_set(2, 14), 128, 0, seed)
     scenario.stream_out(bank_set(2, 14), 1)
     scenario.barrier()
+
+    # CORDIC reading the north group with strided and constant-geometry patterns. The stream out behind each
+    # command issues while CORDIC still reads, with another pattern and shift.
+    scenario.stream_in(bank_set(8, 8), random_samples(generator, 256, 32767))
+    scenario.barrier()
+    reads = ((0, STRIDED, 3, LINEAR, 0), (1, CONSTGEO, 2, STRIDED, 5), (2, STRIDED, 6, CONSTGEO, 1),
+             (0, CONSTGEO, 1, STRIDED, 2), (1, STRIDED, 1, LINEAR, 0))
+    for op, pattern, shift, other_pattern, other_shift in reads:
+        scenario.cordic(op, bank_set(8, 8), bank_set(4, 4), 256, pattern, shift)
+        scenario.stream_out(bank_set(2, 0), 128, other_pattern, other_shift)
+        scenario.stream_out(bank_set(4, 4), 256)
+        scenario.barrier()
 
     # single FFT stages with every block scaling shift, forward and inverse
     scenario.stream_in(TWIDDLE_SET, twiddle.bank_words())
@@ -646,7 +679,49 @@ def chains():
     scenario.chain_addsub(0, bank_set(2, 0), bank_set(2, 8), {"kind": "generate", "amplitude": -20000, "seed": 77, "length": 64})
     scenario.stream_out(bank_set(2, 8), 64)
     scenario.barrier()
+
+    # long stalls of stream out fill the link and the producer's operand buffers
+    scenario.streams(False, False, stalls=True)
+    scenario.chain_stream_out({"kind": "addsub", "op": 0, "src": bank_set(2, 0), "src_b": bank_set(2, 2), "length": 64})
+    scenario.chain_stream_out({"kind": "cordic", "op": 0, "src": bank_set(2, 2), "length": 64})
+    scenario.chain_stream_out({"kind": "product", "src": bank_set(2, 0), "length": 64})
+    scenario.lane_group(lane.PRODUCT, bank_set(2, 2), bank_set(2, 12), 64)
+    scenario.stream_out(bank_set(2, 12), 64)
+    scenario.chain_stream_out({"kind": "addsub", "op": 3, "src": bank_set(2, 2), "src_b": bank_set(2, 0), "length": 64})
+    scenario.chain_stream_out({"kind": "cordic", "op": 1, "src": bank_set(2, 0), "length": 64})
+    scenario.chain_stream_out({"kind": "product", "src": bank_set(2, 2), "length": 64})
+    scenario.stream_in(bank_set(4, 8), random_samples(generator, 256, 32767))
+    scenario.barrier()
+    scenario.streams(False, True, stalls=True)
+    scenario.chain_stream_out({"kind": "product", "src": bank_set(4, 8), "length": 256})
+    scenario.lane_group(lane.PRODUCT, bank_set(2, 2), bank_set(2, 12), 64)
+    scenario.stream_out(bank_set(2, 12), 64)
+    scenario.chain_stream_out({"kind": "addsub", "op": 1, "src": bank_set(4, 8), "src_b": bank_set(2, 0), "length": 64})
+    scenario.barrier()
     scenario.streams(False, False)
+
+    # add/subtract into the lanes, then add/subtract alone
+    scenario.chain_lanes(lane.PRODUCT, bank_set(2, 4), {"kind": "addsub", "op": 0, "src": bank_set(2, 0), "src_b": bank_set(2, 2), "length": 64})
+    scenario.stream_out(bank_set(2, 4), 64)
+    scenario.chain_lanes(lane.DOT, bank_set(2, 6), {"kind": "addsub", "op": 1, "src": bank_set(2, 2), "src_b": bank_set(2, 0), "length": 64})
+    scenario.stream_out(bank_set(2, 6), 1)
+    scenario.addsub(2, bank_set(2, 0), bank_set(2, 2), bank_set(2, 8), 64)
+    scenario.stream_out(bank_set(2, 8), 64)
+    scenario.barrier()
+
+    # correlations fed by a chain, with the odd last sample of stream in arriving late
+    seed = 0x13579BD
+    reference, _ = units.codegen(0, 63, 9000, 0, seed)
+    noisy = [join(units.split(w)[0] + generator.randint(-700, 700), units.split(w)[1] + generator.randint(-700, 700)) for w in reference]
+    scenario.chain_correlate(bank_set(2, 10), {"kind": "sin", "length": 63, "values": noisy}, 6, seed, late_last=True)
+    scenario.stream_out(bank_set(2, 10), 1)
+    scenario.chain_correlate(bank_set(2, 12), {"kind": "sin", "length": 16, "values": noisy[:16]}, 0, seed, late_last=True)
+    scenario.stream_out(bank_set(2, 12), 1)
+    scenario.chain_correlate(bank_set(2, 14), {"kind": "cordic", "op": 0, "src": bank_set(2, 2), "length": 64}, 9, 4321)
+    scenario.stream_out(bank_set(2, 14), 1)
+    scenario.chain_correlate(bank_set(2, 10), {"kind": "addsub", "op": 0, "src": bank_set(2, 0), "src_b": bank_set(2, 2), "length": 64}, 8, 777)
+    scenario.stream_out(bank_set(2, 10), 1)
+    scenario.barrier()
 
     # units that cannot be chained: error 6
     tag = scenario.next_tag()
