@@ -251,6 +251,16 @@ module vdsp_tile
     .gated_clk   (unit_clk[SOUT_UNIT])
   );
 
+  // crossbars stop with the units, so the idle tile clocks only the queue, dispatcher and registers
+  logic xbar_clk;
+
+  vdsp_clkgate u_gate_xbar (
+    .clk         (clk),
+    .enable      ((|unit_busy) || !rst_q),
+    .test_enable (scan_en),
+    .gated_clk   (xbar_clk)
+  );
+
   // unit start from the broadcast registers, the producer of a pair on the second
   logic [UNITS-1:0] head_start;
   logic [UNITS-1:0] producer_start;
@@ -428,7 +438,7 @@ module vdsp_tile
   vdsp_rxbar #(
     .LANES (LANES)
   ) u_rxbar (
-    .clk             (clk),
+    .clk             (xbar_clk),
     .rst_n           (rst_q),
     .issue_valid     (issue_valid),
     .issue_cmd       (issue_cmd),
@@ -464,7 +474,7 @@ module vdsp_tile
   vdsp_wxbar #(
     .LANES (LANES)
   ) u_wxbar (
-    .clk            (clk),
+    .clk            (xbar_clk),
     .rst_n          (rst_q),
     .issue_valid    (issue_valid),
     .issue_cmd      (issue_cmd),
