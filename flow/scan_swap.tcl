@@ -46,6 +46,51 @@ if {[llength $kept]} {
   error "scan_swap: flops without a scan twin would break the chains"
 }
 
+# synthesis ties the test enable of the clock gates it inferred low, which stops their
+# flops in shift: every gate takes scan_en instead, and the tie cells left without loads go
+set rewired 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set net [$test_pin getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    $test_pin disconnect
+    if {[lsearch -exact $ties $net] < 0} {
+      lappend ties $net
+    }
+  }
+  $test_pin connect $scan_enable
+  incr rewired
+}
+set removed 0
+foreach net $ties {
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach driver $drivers {
+      if {[string match TIE* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+        incr removed
+      }
+    }
+    odb::dbNet_destroy $net
+  }
+}
+puts "scan_swap: $rewired clock gates take scan_en, $removed tie cells removed"
+
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
