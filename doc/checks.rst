@@ -1,0 +1,176 @@
+Own checks
+==========
+
+The sign-off command judges most targets of the specification. The checks
+below measure the rest, on the RTL or on a netlist and its layout. Each one
+prints a single result line::
+
+  CHECK <name> PASS|FAIL <figure> <limit>
+
+and exits with 0 on a pass, 1 when the target is missed and 2 when it cannot
+run (a missing file, a failed or unfinished simulation, a report that cannot be
+read). Exit 2 is a failure as well.
+
+``make own-checks`` runs all of them and fails if one fails. By default they
+take the placed design in ``build/vdsp_tile``. ``CHECK_NETLIST``, ``CHECK_DEF``
+and ``CHECK_SPEF`` point them at another layout, such as the routed one with
+its extracted parasitics. ``make own-checks-bad`` runs each check on its bad
+input and expects exit 1. Their work files go to ``build/checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target of the specification
+     - limit
+     - bad input
+   * - ``scan_shift`` (``make check-scan``)
+     - full scan in 16 chains balanced within 10%
+     - every chain shifts, lengths within 10%
+     - the netlist with the middle flop of chain 7 cut from its chain
+       (``tests/cases/bad_netlists.py broken-chain``)
+   * - ``xprop`` (``make xprop``)
+     - no control output unknown after reset
+     - 0 unknown control outputs
+     - the RTL without the reset of the queue's fill count
+       (``tests/cases/xprop_queue_reset.patch``)
+   * - ``slvt_share`` and ``utilization`` (``make check-vt``)
+     - SLVT in at most 25% of cells, starting utilization of 53%
+     - 25%, and 50 to 70% once placed
+     - ``tests/cases/vt_bad.def``
+   * - ``idle_power`` (``make check-power``)
+     - idle standard-cell power at most 15% of the sustained workload's
+     - 15%
+     - the netlist with the root clock gates of the units held open
+       (``tests/cases/bad_netlists.py gates-open``)
+   * - ``lane_latency`` (``make check-latency``)
+     - at most 15 cycles from a lane's first operand read to its first result
+       write
+     - 15 cycles
+     - the RTL with two more result registers in the lane
+       (``tests/cases/lane_latency_late.patch``)
+
+Skew at the port registers is not measured here, because the sign-off
+command's clock check holds every register on a port path to 30 ps of the mean
+arrival at both corners.
+
+Scan shift
+----------
+
+The chains are read from the netlist. From each ``scan_in`` pin the check
+follows the net through buffers and inverters to the ``SI`` pin of the next
+flop, and from its ``QN`` on, until it reaches the matching ``scan_out``. The
+ASAP7 scan flop has only an inverting output, so the check counts the
+inversions of each chain as well as its flops.
+
+The netlist is then simulated in shift mode (``scan_en`` at 1, a 10 ns
+clock, the other inputs idle, the resets inactive) with the platform's cell
+models, from an unknown state. A random word drives the sixteen ``scan_in``
+pins each cycle. A chain passes when its ``scan_out`` repeats its input after
+exactly as many cycles as it has flops, with the counted polarity, for every
+cycle after the chain has filled. The check also fails on a flop that is on no
+chain, and on lengths that differ by more than 10% of the longest.
+
+Four-state reset
+----------------
+
+The bench's ``idle`` run is simulated in four states on the RTL. The bench
+fails on any unknown value of ``cmd_ready``, ``evt_valid``, ``s_axis_tready``,
+``m_axis_tvalid`` or the AXI4-Lite ready and valid outputs once the resets
+have ended, and the check counts those failures. The idle power check runs
+the same test on the gate-level netlist from an unknown state, and there the
+bench must pass too.
+
+SLVT share and utilization
+--------------------------
+
+Both figures come from the DEF. The SLVT share is the number of ``_SL`` cells
+over all standard cells. Utilization is the area of the standard cells and the
+macros over the core area. Taps, fill and decap cells have no function, so
+they are left out of both.
+
+Idle power
+----------
+
+The bench's ``workload`` and ``idle`` runs are simulated on the gate-level
+netlist with the platform's cell models and the project's SRAM model, and the
+simulator writes the toggle counts of every net from 200 ns on, after both
+resets. The idle run holds the queue empty for about 3,000 cycles, with a
+register read every 500. The timer reads the layout, the functional
+constraints, the extracted parasitics (or, before routing, wires estimated
+from the placement) and the activity, and reports power. The timer takes
+activity by pin, so the check first moves each net's counts onto every pin of
+that net.
+
+Standard-cell power is the total without the macros. The SRAM model has no
+gated clock, so the macros draw about the same power idle and busy, and they
+are left out as the target asks. The ratio is judged at the typical corner
+(TT, 0.7 V, 25 C), where the sign-off command reports the workload's power,
+and shown at the slow one as well.
+
+Lane latency
+------------
+
+A separate bench, ``tests/unit/latency/lane_latency_tb.sv``, wraps the
+top-level bench and watches the enable and write pins of the sixteen data-bank
+macros. For each lane-group command that runs while no other unit is busy, it
+counts the clock edges from the first read that a data bank samples to the
+first write. The ``fft`` and ``units`` runs give radix-2 and radix-4 stages
+and both products. A dot product writes its one result after its last
+operand, so its first write measures the vector length rather than the
+pipeline, and it is left out.
+
+Results
+-------
+
+The placed layout is ``place_b``, and the routed one is the first run through
+the clock tree and routing, checked with its extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - placed (``place_b``)
+     - routed
+   * - ``scan_shift``
+     - fail: 16 chains of 631 to 632 flops (0.2%), none shifts
+     - fail: as placed
+   * - ``xprop`` (RTL)
+     - pass: 0 unknown control outputs
+     - pass: 0
+   * - ``slvt_share``
+     - pass: 5.5%
+     - pass: 4.8%
+   * - ``utilization``
+     - pass: 57.6%
+     - pass: 58.0%
+   * - ``idle_power`` at TT
+     - pass: 12.5% (1.086 of 8.656 mW)
+     - fail: 26.1% (2.928 of 11.202 mW)
+   * - ``idle_power`` at SS, shown only
+     - 17.0% (1.235 of 7.273 mW)
+     - 29.9% (2.820 of 9.427 mW)
+   * - ``lane_latency`` (RTL)
+     - pass: 14 cycles for radix-4 stages and both element products, 12 for
+       radix-2 stages
+     - pass: 14
+
+Every bad input failed its check with exit 1: a cut chain (chain 7 of 315
+flops, 316 flops on no chain), 20 unknown control outputs, 50% SLVT, 18.0%
+idle power with the unit gates held open, and 16 cycles of lane latency.
+
+The chains do not shift because 790 of the 797 clock gates, the ones that
+synthesis added, have their test enable tied low. In shift mode the flops
+behind them get a clock only where the functional enable happens to be 1, and
+every chain passes through such flops. With the test enable of every gate on
+``scan_en``, both netlists pass (16 chains of 631 to 632 flops, each shifting
+after exactly its length). The simulation has no delays, so it shows the
+connections of the chains, and hold in shift mode is left to timing.
+
+Idle power doubles from placement to routing because the clock tree is built.
+At idle the tree ahead of the gates still runs: 217 buffers that drive 420
+clock gates (mainly the leaf gates of the crossbars, queue, dispatcher and
+event queue), 541 flops (288 of them the crossbar's bank-side registers) and
+the clock pins of all 20 macros. Its clock power is 2.06 mW idle against
+3.37 mW under the workload. The macros are left out of the figure, but their
+own 48 mW hardly changes between idle and workload for the same reason.
