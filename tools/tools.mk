@@ -41,3 +41,13 @@ equiv: $(BUILD_DIR)/5_place.v
 	cp -r $(BUILD_DIR)/synth/hints $(EQUIV_DIR)/in/hints
 	sed -e "s|@LIBS@|$(foreach lib,$(SS_LIBS),'$(lib)',)|; s|,\]|]|" tools/equiv_job.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(readlink -f $(EQUIV_DIR)) && $(EQUIVALENCE) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
+
+# simulator commands of the own checks, whose scripts fill in {files}, {top} and the activity fields
+CHECK_THREADS ?= 4
+RTL_SIM = $(SIMULATOR) sim --threads $(CHECK_THREADS) -f {files} --top {top}
+NETLIST_SIM = $(SIMULATOR) sim --threads $(CHECK_THREADS) -nospecify -f {files} --top {top}
+NETLIST_ACTIVITY = $(NETLIST_SIM) --activity {activity} --activity-scope {scope} --activity-from {start}
+
+# four-state run of the bench's idle test on the RTL
+xprop:
+	python3 scripts/check_xprop.py --simulator "$(RTL_SIM)" --work $(CHECK_DIR)/xprop
