@@ -3,8 +3,11 @@ LANES ?= 2
 FILE_LIST ?= rtl/files.f
 RTL_FILES = $(shell grep -v "^\#" $(FILE_LIST) 2>/dev/null)
 SIGNOFF_CONFIG = signoff/vdsp_tile.toml
+CHECK_DIR = build/checks
 
-.PHONY: bumps picture all synth floorplan pdn place early check check-floorplan check-spares check-bad equiv ci model clean
+.PHONY: bumps picture all synth floorplan pdn place early check check-floorplan check-spares check-bad equiv ci model clean \
+  own-checks own-checks-bad check-scan xprop check-vt check-power check-latency \
+  cts route gds views view-corner signoff picture-routed
 .DELETE_ON_ERROR:
 
 all: place
@@ -30,9 +33,24 @@ $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/5_place.def $(BUILD_DIR)/5_place.v &: $(BU
 	$(call layout_stage,place)
 	test ! -s $(BUILD_DIR)/place_check_setup.rpt || (cat $(BUILD_DIR)/place_check_setup.rpt; exit 1)
 
+$(BUILD_DIR)/6_cts.odb $(BUILD_DIR)/6_cts.def &: $(BUILD_DIR)/5_place.odb flow/cts.tcl flow/corners.tcl
+	$(call layout_stage,cts)
+
+$(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.def $(BUILD_DIR)/7_route.v $(BUILD_DIR)/7_route.spef &: $(BUILD_DIR)/6_cts.odb flow/route.tcl
+	$(call layout_stage,route)
+
+# cells from the platform's GDS as instances, the SRAMs as black boxes
+PYTHON_EXE ?= python3
+$(BUILD_DIR)/vdsp_tile.gds: $(BUILD_DIR)/7_route.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $< $@ > $(BUILD_DIR)/gds.log 2>&1 || (tail -20 $(BUILD_DIR)/gds.log; exit 1)
+	tail -1 $(BUILD_DIR)/gds.log
+
 floorplan: $(BUILD_DIR)/1_floorplan.odb
 pdn: $(BUILD_DIR)/2_pdn.odb
 place: $(BUILD_DIR)/5_place.odb
+cts: $(BUILD_DIR)/6_cts.odb
+route: $(BUILD_DIR)/7_route.odb
+gds: $(BUILD_DIR)/vdsp_tile.gds
 
 early: $(BUILD_DIR)/5_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_place.def
@@ -51,7 +69,7 @@ check-bad:
 	! python3 scripts/check_spares.py tests/cases/spares_bad.def
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) early
@@ -65,6 +83,96 @@ picture: $(BUILD_DIR)/5_place.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/5_place.def PICTURE_PNG=$(CURDIR)/doc/images/vdsp_tile_placed.png \
 	  openroad -no_init -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 
+picture-routed: $(BUILD_DIR)/7_route.def
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/7_route.def PICTURE_PNG=$(CURDIR)/$(BUILD_DIR)/routed.png \
+	  openroad -no_init -exit flow/picture_routed.tcl > $(BUILD_DIR)/picture_routed.log 2>&1
+	convert $(BUILD_DIR)/routed.png -resize 800x -colors 32 PNG8:doc/images/vdsp_tile_routed.png
+
 # feed points for the drop analysis follow the straps, so they are written again after a floorplan change
 bumps: $(BUILD_DIR)/5_place.def
 	python3 scripts/bump_sites.py $(BUILD_DIR)/5_place.def > signoff/vdsp_tile.bumps.toml
+
+# own checks of the targets that sign-off does not measure. They take the layout as it stands and fail
+# where it is missing, and CHECK_NETLIST, CHECK_DEF and CHECK_SPEF point them at the final one.
+CHECK_NETLIST ?= $(BUILD_DIR)/5_place.v
+CHECK_DEF ?= $(BUILD_DIR)/5_place.def
+CHECK_SPEF ?=
+CELL_MODELS = $(CHECK_DIR)/cells.v
+NETLIST_MODELS = --model $(CELL_MODELS) --model tests/models/fakeram7_256x32.sv
+OWN_CHECKS = check-scan xprop check-vt check-power check-latency
+
+$(CELL_MODELS): scripts/cell_models.py
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/cell_models.py $@
+
+# every check runs, and the target fails if one of them failed
+own-checks:
+	status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+check-scan: $(CELL_MODELS)
+	python3 scripts/check_scan.py $(CHECK_NETLIST) $(NETLIST_MODELS) --simulator "$(NETLIST_SIM)" --work $(CHECK_DIR)/scan
+
+check-vt:
+	python3 scripts/check_vt.py $(CHECK_DEF)
+
+check-power: $(CELL_MODELS)
+	python3 scripts/check_power.py $(CHECK_NETLIST) $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
+	  $(NETLIST_MODELS) --simulator "$(NETLIST_ACTIVITY)" --threads $(CHECK_THREADS) --work $(CHECK_DIR)/power
+
+check-latency:
+	python3 scripts/check_latency.py --simulator "$(RTL_SIM)" --work $(CHECK_DIR)/latency
+
+# a copy of the sources with one patch of tests/cases applied
+define patched_copy
+	rm -rf $(CHECK_DIR)/bad/$(1) && mkdir -p $(CHECK_DIR)/bad/$(1)/tests
+	cp -r rtl tb $(CHECK_DIR)/bad/$(1)/
+	cp -r tests/models tests/cases $(CHECK_DIR)/bad/$(1)/tests/
+	patch -s -p1 -d $(CHECK_DIR)/bad/$(1) < $(2)
+endef
+
+# each check must fail on its bad input with exit 1; exit 2 means it could not run, which proves nothing
+own-checks-bad: $(CELL_MODELS)
+	mkdir -p $(CHECK_DIR)/bad
+	python3 tests/cases/bad_netlists.py broken-chain $(CHECK_NETLIST) $(CHECK_DIR)/bad/broken_chain.v
+	python3 scripts/check_scan.py $(CHECK_DIR)/bad/broken_chain.v $(NETLIST_MODELS) --simulator "$(NETLIST_SIM)" \
+	  --work $(CHECK_DIR)/bad/scan; test $$? -eq 1
+	$(call patched_copy,xprop,tests/cases/xprop_queue_reset.patch)
+	python3 scripts/check_xprop.py --root $(CHECK_DIR)/bad/xprop --simulator "$(RTL_SIM)" \
+	  --work $(CHECK_DIR)/bad/xprop/run; test $$? -eq 1
+	python3 scripts/check_vt.py tests/cases/vt_bad.def; test $$? -eq 1
+	python3 tests/cases/bad_netlists.py gates-open $(CHECK_NETLIST) $(CHECK_DIR)/bad/gates_open.v
+	python3 scripts/check_power.py $(CHECK_DIR)/bad/gates_open.v $(CHECK_DEF) $(NETLIST_MODELS) \
+	  --simulator "$(NETLIST_ACTIVITY)" --threads $(CHECK_THREADS) --work $(CHECK_DIR)/bad/power; test $$? -eq 1
+	$(call patched_copy,latency,tests/cases/lane_latency_late.patch)
+	python3 scripts/check_latency.py --root $(CHECK_DIR)/bad/latency --simulator "$(RTL_SIM)" \
+	  --work $(CHECK_DIR)/bad/latency/run; test $$? -eq 1
+
+# hand-off views; each corner's Liberty comes from a session of its own, and from constraints without
+# the outside driver, which would otherwise be counted into every arc
+VIEWS = $(BUILD_DIR)/views
+views: $(BUILD_DIR)/vdsp_tile.gds $(BUILD_DIR)/7_route.odb flow/views.tcl
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/sdc
+	cp constraints/vdsp_tile.func.sdc $(VIEWS)/sdc/
+	grep -v "^set_driving_cell" constraints/vdsp_tile.ports.sdc > $(VIEWS)/sdc/vdsp_tile.ports.sdc
+	for corner in slow fast; do \
+	  LAYOUT_CORNER=$$corner $(MAKE) --no-print-directory view-corner || exit 1; \
+	done
+	cp $(BUILD_DIR)/vdsp_tile.gds $(VIEWS)/
+
+	# the platform has one set of extraction rules, so one SPEF serves both corners
+	cp $(BUILD_DIR)/7_route.spef $(VIEWS)/vdsp_tile.spef
+	ls $(VIEWS)
+
+view-corner:
+	$(call layout_stage,views)
+	mv $(BUILD_DIR)/views.log $(BUILD_DIR)/views_$(LAYOUT_CORNER).log
+
+# every level from a clean checkout to GDS, the whole sign-off run, then the project's own checks on the
+# final layout; both run before the target fails
+signoff: views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(BUILD_DIR)/7_route.v CHECK_DEF=$(BUILD_DIR)/7_route.def \
+	  CHECK_SPEF=$(BUILD_DIR)/7_route.spef || status=1; \
+	exit $$status

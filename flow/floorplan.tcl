@@ -24,11 +24,15 @@ set aspect 1.5
 set site_width 0.054
 set row_height 0.270
 set core_height [expr {sqrt($cell_area / $utilization / $aspect)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
+
+# rows (0.27 um) and the M4 grid of the SRAM pins (0.048 um) meet every 2.16 um, so core edges on that
+# step keep the pins of the flush macros on track, without which the router reaches none of them
+set edge_step 2.16
+set core_height [expr {round($core_height / $edge_step) * $edge_step}]
 set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
 
 # the die margin keeps pins off the macros
-set margin 1.08
+set margin $edge_step
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \

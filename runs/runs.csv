@@ -5,3 +5,8 @@ synth_lanes4,synthesis,,,,,,18357,68856
 pdn_rail_stack,power grid (failed),,,,,,,
 place_a,placement,-9.8,-9.8,-6.4,0,,15965,58096
 place_b,placement,39.0,0.0,-6.6,0,,15998,58349
+route_0,detailed route (failed: SRAM pins off track),,,,0,,,
+route_a,sign-off (whole),39.1,0.0,10.0,0,216,16118,
+route_b,sign-off (whole),75.0,0.0,3.6,0,0,16107,
+route_c,sign-off (whole),27.7,0.0,3.2,0,0,16065,59544
+route_d,sign-off (whole) PASS,25.7,0.0,1.1,0,0,16067,59551
