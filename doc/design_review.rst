@@ -9,13 +9,14 @@ here.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 26
+   :widths: 6 26 8 26 24 10
 
    * - finding
      - failing case
      - severity
      - fix
      - covered by
+     - status
    * - DR-1
      - With sample n in bank n mod 8, a bit-reversed stream out of a
        1,024-point result reads both samples of every beat from one bank, and
@@ -25,10 +26,11 @@ here.
      - Bank of an element by an XOR fold of its address bit groups. A
        two-operand command with overlapping operand sets is rejected.
      - ``python3 -m model.banks`` (sweep of all patterns, strides, sizes and
-       sets for each unit that makes two accesses a cycle), the crossbars'
-       one-access-per-bank assertion in all bench runs, and the full-rate
-       reversed stream out of a 1,024-point result in ``test=streams`` and
-       ``test=workload``
+       sets for each unit that makes two accesses a cycle, which fails with
+       ``--bad-map``), the crossbars' one-access-per-bank assertions in all
+       twelve bench runs, and the full-rate bit-reversed stream out of a
+       1,024-point result in ``test=streams`` and ``test=workload``
+     - met
    * - DR-2
      - A chained consumer issues first and holds its banks while its producer
        waits behind it for those banks, so ``cmd_ready`` stays low until
@@ -39,7 +41,8 @@ here.
        overlapping banks, is rejected. Vectors take bank sets of two, four or
        eight banks so that chains can be placed.
      - ``make model`` (deadlock in both Murphi models) and ``test=chain``
-       with both cases
+       with both cases (codes 5 and 6)
+     - met
    * - DR-3
      - A radix-4 transform ends in digit-reversed order. A 16-point result
        read bit-reversed gives X[0, 2, 1, 3, 8, ...].
@@ -47,24 +50,30 @@ here.
      - The radix-4 butterfly writes outputs 1 and 2 in swapped slots, so each
        transform ends in bit-reversed order.
      - ``python3 -m model.fft`` at 16, 64 and 1,024 points, and ``test=fft``
-       at 16, 64, 1,024 and 2,048 points in natural order
+       at 16, 64, 1,024 and 2,048 points, forward and inverse, read out in
+       natural order
+     - met
    * - DR-4
      - With four twiddle banks shared by four lanes, the two reads of each
        output take two cycles, and four lanes run no faster than two.
      - serious
      - Two twiddle banks per lane, 2 x ``LANES`` in all.
      - the cycle count at ``LANES`` = 1, 2 and 4 from
-       ``python3 -m model.banks``, and the first synthesis record in
-       ``runs/``
+       ``python3 -m model.banks``, the trial synthesis at 1, 2 and 4 lanes
+       (``runs/synth_lanes.rst``), and 2,646 cycles for a 1,024-point
+       transform in ``test=workload`` (limit 2,660)
+     - met
    * - DR-5
      - sin 0 read as cos(π/2) indexes entry 512 of a 512-entry table, which
        wraps to entry 0, so W^0 becomes about 1 − j. 1.0 has no 16-bit value.
      - serious
      - Angles that are multiples of π/2 are decoded, and the multiply by ±1
        or ±j becomes a swap and negate.
-     - ``python3 -m model.fft`` (lookup of all four decoded angles), and
-       ``test=fft`` (exponents 0 and N/4, the decoded ones that the FFT stage
-       sequence reaches)
+     - ``python3 -m model.fft`` (the model's lookup of all four decoded
+       angles) and ``test=fft`` (exponents 0 and N/4). The FFT stage sequence
+       reaches only the decoded exponents 0 and N/4, so N/2 and 3N/4 are
+       checked on the model's lookup and not in the bench.
+     - met
    * - DR-6
      - Root gates enabled from registers that reset to 0 give gated units no
        reset edge, so they start with unknown state and can report a stale
@@ -73,8 +82,10 @@ here.
      - Each root gate is open while its domain's registered reset is active,
        leaf-gate enables include the reset, and the Interface document states
        a minimum reset width.
-     - ``make xprop`` (four-state simulation, no control output unknown after
-       reset), ``test=reset_core`` and ``test=reset_lite``
+     - the ``xprop`` check of ``make own-checks`` (four-state simulation, no
+       control output unknown after reset), ``test=reset_core`` and
+       ``test=reset_lite``
+     - met
    * - DR-7
      - ``rst_n`` sampled low at edge k leaves the registered ``cmd_ready`` at
        1, so a command is taken at edge k+1 as the queue resets and is lost
@@ -84,6 +95,7 @@ here.
      - Each ready and valid output is gated by its domain's registered reset.
      - ``test=reset_core`` and ``test=reset_lite``, with a transfer offered
        on every port of the domain on the edge at which the reset takes effect
+     - met
    * - DR-8
      - With a first multiplexer level in each channel, about 615 signals pass
        each 20 um channel mouth and about 1,500 wires cross the band's centre,
@@ -93,8 +105,10 @@ here.
        Bank-side registers and hold buffers in the channel mouths, units
        spread into the channels under a density cap of about 60%, and M6 over
        the macro rows for horizontal buses.
-     - congestion map and global-route overflow of the first placed runs in
-       ``runs/``, and ``scripts/check_floorplan.py``
+     - global-route overflow of 0 in ``place_a`` and ``place_b``
+       (``runs/place_first.rst``), no router violation in ``route_a`` to
+       ``route_d``, and ``scripts/check_floorplan.py``
+     - met
    * - DR-9
      - The twenty SRAMs alone draw 2.4 W/mm². With every strap taken as a
        source, the lateral drop in M8 and M9, most of the 3%, is not counted.
@@ -102,7 +116,9 @@ here.
      - Sign-off's power sources are the bump sites, pads on the M9 straps at
        50 um pitch for each rail, VDD and VSS staggered, and the mesh is sized
        against 3% from them.
-     - sign-off's ``ir`` check with the bump sites as sources
+     - sign-off's ``ir`` check in the whole run of ``route_d``, with the bump
+       sites as sources (1.16% on VDD, 1.01% on VSS)
+     - met
    * - DR-10
      - Registered at the port, ``lite_phase`` moved ``lite_clk`` one cycle off
        the fabric's edge. Unregistered, it has about 340 ps to the early root
@@ -110,16 +126,20 @@ here.
      - serious
      - It stays registered, and the SoC drives it one cycle earlier (sampled
        high at core edge k+1, it makes ``lite_clk`` rise on edge k+2).
-     - check in each bench run that the AXI4-Lite outputs change only after
-       the expected ``lite_clk`` edges
+     - check in each of the twelve bench runs that the AXI4-Lite outputs
+       change only after the expected ``lite_clk`` edges, and the port
+       budgets in the whole sign-off run of ``route_d``
+     - met
    * - DR-11
      - A 35 um grid of spare groups loses its nodes to the macros. The far end
        of a channel is 43 um from a group with the grid at the origin, 55 um
        with it centred.
      - serious
-     - Groups placed from the floorplan's geometry, in each channel, in rows
-       along the band and at its ends, about 28 in all.
-     - ``scripts/check_spares.py`` on the placed design
+     - Groups placed from the floorplan's geometry, in each channel and in
+       two rows along the band, 22 in all as built.
+     - ``scripts/check_spares.py`` on the placed design (22.3 um to the
+       farthest point in ``place_b``)
+     - met
    * - DR-12
      - The unit estimates add to 46,500 cells. Taps, about five hold buffers on
        each of 840 macro inputs, shift hold buffers and spares add about
@@ -129,5 +149,20 @@ here.
        specification states the later growth and routed utilization near 60%,
        and the macros are clocked about 60 ps ahead of the bank-side
        registers to meet their hold with few buffers.
-     - per-unit counts of the first synthesis and the hold-buffer count after
-       the clock tree, in ``runs/``
+     - per-unit counts of the first synthesis (``runs/synth_lanes.rst``), and
+       1,325 hold buffers in the routed layout (``runs/route_first.rst``).
+       The macro clocks reached -16 to +41 ps against the 60 ps planned, and
+       buffers cover the hold into the macros.
+     - met by buffers
+
+Every fix is in the design, and each test or run named above passes. The
+bench runs are the twelve of the top-level testbench, and the own checks are
+run by ``make own-checks``. The whole sign-off run of ``route_d`` gave
+SIGNOFF PASS.
+
+One target that these findings bear on is not met. The root gates of DR-6,
+together with the crossbar gate added later, stop the units and crossbars at
+idle, but the idle standard-cell power of ``route_d`` is 18.0% of the
+workload's at the typical corner against 15% (the ``idle_power`` check). The
+ungated clock tree and the loads on it draw most of it, and the miss stands in
+the sign-off pending list.

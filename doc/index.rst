@@ -29,3 +29,7 @@ below.
        steppings for the SoC
    * - `Design review <design_review.rst>`_
      - the findings of the review of the plan and what covers each
+   * - `Own checks <checks.rst>`_
+     - the project's checks of the targets that sign-off does not judge
+       (scan shift, reset unknowns, SLVT share, utilization, idle power, lane
+       latency) and their results

@@ -72,9 +72,11 @@ The SoC must deliver each input and take each output within the budgets in
 the Specification, section Timing plan. A budget counts from the mean
 clock arrival at the tile's registers and assumes a ``BUFx4_ASAP7_75t_R``
 driver on each input and 5 fF on each output. Each port is registered inside
-the tile, and the port registers lie within 30 ps of the mean arrival. The
-Liberty views give the clock insertion delay, so the SoC's tree can balance
-the tile against its neighbours and the sequencer.
+the tile behind a port buffer, and the port registers must lie within 30 ps
+of the mean arrival. In ``route_d`` they lie within 17.8 ps, and the mean
+arrival at the slow corner is 274 ps for ``clk`` and 289 ps for ``lite_clk``.
+The Liberty views give the clock insertion delay, so the SoC's tree can
+balance the tile against its neighbours and the sequencer.
 
 Pins and layers
 ---------------
@@ -107,33 +109,56 @@ Power
 -----
 
 The tile has one supply pair, VDD and VSS. M9 is the top metal, so the SoC's
-bumps land on the tile's own M9 straps. Each rail's bump sites are 50 um apart
-in both directions, and the VDD and VSS sites are staggered by 25 um. The
-SoC's bump map must place a bump of the right rail on each site that the
-tile's sign-off configuration lists, because the tile's static drop is signed
-off from those sites.
+bumps land on the tile's own M9 straps, which are 1.6 um wide at a pitch of
+5.4 um, alternating between the rails. Each rail's bump sites are 50 um apart
+in both directions, and the VDD and VSS sites are staggered by 25 um, twelve
+sites of each rail on the tile. The SoC's bump map must place a bump of the
+right rail on each site that ``signoff/vdsp_tile.bumps.toml`` lists, because
+the tile's static drop is signed off from those sites.
 
 The tile's limit is 3% of the supply, counted from the bumps, with each SRAM at
 3 mW. The drop in the package and bumps comes on top and must be budgeted at
-the SoC level. The tile is estimated at about 90 mW under the sustained
-workload, of which the twenty SRAMs take 60 mW, until its power is measured.
+the SoC level. The tile's own worst drop in ``route_d`` is 1.16% on VDD and
+1.01% on VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - power at the typical corner, ``route_d``
+     - value
+   * - whole tile under the sustained workload
+     - 120.1 mW
+   * - of which the SRAMs (estimate, typical-only model)
+     - 108.7 mW
+   * - standard cells idle, against the workload
+     - 18.0% (15% required)
+
 With its clocks running and its queue empty, the tile's standard-cell power
 must not exceed 15% of its figure under that workload, as the modem's idle
-budget assumes.
+budget assumes. The delivered tile misses this at 18.0% (22.0% at the slow
+corner), because the ungated part of the clock tree still drives the SRAM
+clock pins, the port registers and the leaf gates of the queue, dispatcher
+and event queue. The SoC's idle budget must allow for the difference until
+the miss is closed.
 
 Scan
 ----
 
 The tile has sixteen scan chains between ``scan_in[15:0]`` and
 ``scan_out[15:0]``, shifted at 100 MHz with ``scan_en`` at 1. Their budgets are
-4 ns of the 10 ns period on all ports. The scan flops have only an inverted
-output, so a chain can invert its data, and the test patterns must be made
-from the delivered netlist. ``scan_en`` must be 0 in function.
+4 ns of the 10 ns period on all ports. Each chain holds 631 or 632 flops. The
+scan flops have only an inverted output, so a chain can invert its data, and
+the test patterns must be made from the delivered netlist. ``scan_en`` must be
+0 in function. It is also the test enable of every clock gate, so in shift
+every gate passes the clock. The hold margin in shift at the fast corner is
+thin (+1.1 ps in ``route_d``).
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from a clean checkout.
+``make views`` builds the views from a clean checkout, through routing. A
+second build from the same sources gave the same DEF and netlist, byte for
+byte.
 
 .. list-table::
    :header-rows: 1
@@ -145,11 +170,13 @@ Hand-off views
    * - LEF
      - the abstract, with pins and blockages
    * - Liberty
-     - timing models at the slow and the fast corner, each written alone
+     - timing models at the slow and the fast corner, each written in a
+       session of its own, from constraints without the outside drivers
    * - netlist
      - the routed Verilog netlist, with scan
    * - SPEF
-     - parasitics extracted from the routed layout
+     - parasitics extracted from the routed layout, one file for both
+       corners, since the platform has one set of extraction rules
    * - SDC
      - the constraints of ``func`` and ``shift``
 

@@ -360,8 +360,11 @@ event with its tag and the code below is sent.
        linear with a length that is not a power of two, a shift out of range,
        an FFT length outside 16 to 2,048, an FFT stage whose source is not
        constant-geometry with shift op + 1 or whose destination is not
-       linear, or a lane-group length that is not a power of two of at least
-       ``LANES``
+       linear, a lane-group length that is not a power of two of at least
+       ``LANES``, or, at four lanes, a lane-group source or destination
+       pattern that moves the two lane bits of ``i`` (its top two bits) to
+       address bits that are equal modulo ``s`` of the set, so that two lanes
+       would meet in one bank
    * - 5
      - a chained command whose next queue entry is not a command of
        ``chain_unit``
@@ -369,11 +372,15 @@ event with its tag and the code below is sent.
      - a chained pair whose bank sets overlap, whose element counts differ,
        whose producer fails its own checks, or whose units cannot be chained
        (FFT stages, stream out as producer, stream in or code
-       generation as consumer, or a producer that is itself chained)
+       generation as consumer, a producer that is itself chained, or a
+       producer of the consumer's own unit)
 
-A ``chain_unit`` above 5 is code 1. Where several checks fail, the lowest
-code is sent. A rejection removes the head alone, so the producer behind a
-rejected consumer is then checked and run as an ordinary command.
+A ``chain_unit`` above 5 is code 1. A chained command whose ``chain_unit``
+names its own unit is rejected with code 6 when the next entry is a command
+of that unit, and with code 5 when it is a command of another unit. Where
+several checks fail, the lowest code is sent. A rejection removes the head
+alone, so the producer behind a rejected consumer is then checked and run as
+an ordinary command.
 
 Issue and release
 ~~~~~~~~~~~~~~~~~

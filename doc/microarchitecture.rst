@@ -3,7 +3,8 @@ Microarchitecture
 
 This document describes how the tile is built inside: the modules, the
 interfaces between them and the pipeline timing. The port-level behaviour is
-in the interface document, and the arithmetic in the specification.
+in the Interface document, and the arithmetic in the Lane arithmetic and Unit
+arithmetic documents.
 
 Modules
 -------
@@ -14,8 +15,8 @@ Modules
    * - module
      - function
    * - ``vdsp_tile``
-     - top: port registers, reset registers, ``lite_clk`` gate, unit clock
-       gates, chain link multiplexers, macros
+     - top: port registers, reset registers, ``lite_clk`` gate, unit and
+       crossbar clock gates, chain link multiplexers, macros
    * - ``vdsp_pkg``
      - command layout, unit codes, error codes
    * - ``vdsp_cmdq``
@@ -69,11 +70,19 @@ bit is high, keeps the fields it needs, and starts in the next cycle.
 
 Each unit returns a one-cycle ``done`` pulse, and with it the command's
 saturation flag. ``done`` is raised in the cycle after the last result of the
-command has been written into its bank, or handed over the chain link. Each
-unit also returns a one-cycle ``last_read`` pulse, registered, in the cycle
-after its last bank read has been issued. A0 uses it only for the read-side
-clock enables; it is the source release of the B1 stepping. The dispatcher
-keeps a registered release pulse per unit for each of the two kinds.
+command has been handed to its writer, or over the chain link. The writer
+holds that result in its write register, so the last write lands on the edge
+that ends the ``done`` cycle. The dispatcher registers the release at the same
+edge, so the write is always in the bank before any release takes effect.
+
+The ``last_read`` pulse of a unit comes from the read crossbar. It is
+registered, one cycle long, and raised in the cycle after every reader of the
+unit has issued its last bank read. A0 registers it in the dispatcher
+(``last_read_q``), where only an assertion reads it. It is the source release
+of the B1 stepping. The dispatcher keeps a
+registered release pulse per unit for each of the two kinds. The unit cores
+have ``last_read`` and ``y_last`` outputs of their own, which the top leaves
+unconnected.
 
 Streams between units and crossbars
 -----------------------------------
@@ -133,7 +142,10 @@ Stream units
 
 Stream in has two writers, one for the even and one for the odd elements of
 the sequence, and stream out two readers alike. In a chained pair they pass
-one sample a cycle over the link.
+one sample a cycle over the link. ``vdsp_sin`` takes a ``linked`` input with
+its start, which is high when it starts as the producer of a chained pair.
+It then hands the two halves of each beat over the link one after the other
+instead of to its two writers together.
 
 Banks and crossbars
 -------------------
@@ -144,7 +156,9 @@ multiplexer of a bank is an AND-OR of the requests that select it. An
 assertion in each crossbar checks that at most one request selects a bank in a
 cycle. Read data pass a bank-side register next to the macro and a port-side
 register next to the unit, so each bank's read data leave its channel as one
-32-bit bus and all read multiplexing is at the port side.
+32-bit bus and all read multiplexing is at the port side. Edge 0 below is the
+unit's start edge, at which the reader takes the command from the broadcast
+register, and the request is at the bank in the cycle after it.
 
 .. list-table::
    :header-rows: 1
@@ -152,13 +166,13 @@ register next to the unit, so each bank's read data leave its channel as one
    * - edge
      - read path
    * - 0
-     - reader's address register (bank and word) updated
+     - reader's request register set, address generator loaded
    * - 1
-     - macro reads
+     - macro reads the address from the bank's multiplexer
    * - 2
      - bank-side register
    * - 3
-     - port-side register, into the return buffer
+     - port-side return buffer
 
 Clock gating
 ------------
@@ -166,5 +180,8 @@ Clock gating
 Each unit has a root clock gate behind ``vdsp_clkgate``. Its enable is a
 register in the ungated domain that is 1 while the unit is busy or while the
 core reset is active, so the unit sees reset edges and starts one edge after
-issue. The ``lite_clk`` gate is enabled by the ``lite_phase`` port register.
-Synthesis adds leaf gates throughout.
+issue. Both crossbars sit behind one more root gate, ``u_gate_xbar``, which is
+open while any unit is busy or the core reset is active. The ``lite_clk`` gate
+is enabled by the ``lite_phase`` port register. Synthesis adds leaf gates
+throughout, and the scan swap stage ties the test enable of each to
+``scan_en``.

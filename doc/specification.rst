@@ -73,7 +73,10 @@ Sizing
 ------
 
 The parameter ``LANES`` sets the size. It was planned at 2 and may be 1, 2
-or 4, whichever brings the first synthesis nearest 50,000 cells. Each lane has
+or 4, whichever brings the first synthesis nearest 50,000 cells. The first
+synthesis gave 42,919 cells at one lane, 51,558 at two and 68,856 at four
+(runs ``synth_lanes1``, ``synth_lanes2`` and ``synth_lanes4``), so ``LANES``
+is 2. Each lane has
 two twiddle banks, so the tile holds ``16 + 2 x LANES`` macros (twenty at two
 lanes). A transform stage of N points takes ``N / LANES`` cycles, so a
 1,024-point transform of five radix-4 stages takes 2,560 cycles at two lanes
@@ -91,8 +94,9 @@ high for the high phase of ``clk`` (SDC ``-edges {1 2 5}``). The Interface
 document, section Clocks, gives the edge on which it rises. Registering
 ``lite_phase`` costs a cycle, which the SoC recovers by driving it one cycle
 ahead. The gate's enable then has a full period less the insertion delay of
-the tree, since the root gate sees the clock about 330 ps (an estimate until
-the tree is built) before the registers. Unregistered, it would have about
+the tree, since the root gate sees the clock ahead of the registers, whose
+mean arrival at the slow corner is 274 ps for ``clk`` and 289 ps for
+``lite_clk`` in ``route_d``. Unregistered, it would have about
 340 ps after its 470 ps budget.
 
 Both clocks leave one tree root, so the crossings between them are synchronous
@@ -180,76 +184,89 @@ Units
      - write ports
      - root gate
      - cells (estimate)
+     - cells (``synth_lanes2``)
    * - ``vdsp_cmdq``
      -
      -
      -
      -
      - 2,500
+     - 2,761
    * - ``vdsp_dispatch``
      -
      -
      -
      -
      - 1,500
+     - 2,012
    * - ``vdsp_lane`` (each)
      - 0
      - 1 data, 2 twiddle
      - 1
      - ``u_gate_lanes``
      - 9,000
+     - 6,414 and 6,375
    * - ``vdsp_addsub``
      - 1
      - 2
      - 1
      - ``u_gate_addsub``
      - 1,500
+     - 2,521
    * - ``vdsp_cordic``
      - 2
      - 1
      - 1
      - ``u_gate_cordic``
      - 5,000
+     - 7,924
    * - ``vdsp_codegen``
      - 3
      - 1
      - 1
      - ``u_gate_codegen``
      - 2,500
+     - 1,478
    * - ``vdsp_sin``
      - 4
      -
      - 2
      - ``u_gate_sin``
      - 1,500 with ``vdsp_sout``
+     - 570
    * - ``vdsp_sout``
      - 5
      - 2
      -
      - ``u_gate_sout``
      -
+     - 637
    * - ``vdsp_rxbar``, ``vdsp_wxbar``
      -
      -
      -
-     -
+     - ``u_gate_xbar``
      - 12,000
+     - 16,431
    * - ``vdsp_evtq``
      -
      -
      -
      -
      - 500
+     - 1,658
    * - ``vdsp_regs``
      -
      -
      -
      - ``u_lite_gate``
      - 1,500
+     - 655
 
-The estimates add to 46,500 cells at two lanes. Taps, hold buffers on the
-macro inputs and the scan paths, the clock tree, repair and spare cells add
-about 10,000 more after synthesis.
+The estimates add to 46,500 cells at two lanes. Synthesis gave 51,558, of
+which 2,095 are port registers and chain links in the top level. Taps, hold
+buffers, port buffers, the clock tree, repair and spare cells bring the routed
+layout of ``route_d`` to 59,551 placed cells.
 
 A command names one unit. Code 0 is the lane group, which runs one transform
 stage (or one element or dot product) on all lanes in lockstep, from one
@@ -289,8 +306,11 @@ Lane pipeline
 
 The lane latency is counted from the edge at which a data bank takes the lane
 group's first read to the edge at which a data bank takes the command's first
-result. It must not exceed 15 cycles. The pipeline below takes 13, with each
-cycle's work captured at the edge that ends it.
+result. It must not exceed 15 cycles. The pipeline below was planned at 13,
+with each cycle's work captured at the edge that ends it. The built lane takes
+14 cycles for radix-4 stages and both element products, and 12 for radix-2
+stages, as measured by the ``lane_latency`` check on the RTL (Own checks
+document).
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +351,7 @@ document, section Issue and release.
      - cycles
    * - first read to last read, one element per lane a cycle
      - 511
-   * - last read to last write (lane latency)
+   * - last read to last write (lane latency, as planned)
      - 13
    * - last write to the next issue (completion, release, issue)
      - 3
@@ -342,10 +362,11 @@ document, section Issue and release.
 
 With about 5 cycles from the first handshake to the first read and 2 from the
 last completion to the event port, the budget for five stages is about 2,650
-cycles. That leaves about 10 cycles of the 2,660-cycle limit. Note that the lane's two spare
-cycles of latency cannot be spent, since they would cost 10 cycles over five
-stages. The bench run ``test=workload`` measures the figure
-(``FIGURE fft1024_cycles``).
+cycles, which leaves about 10 cycles of the 2,660-cycle limit. Every cycle of
+lane latency costs 5 cycles over five stages, so the lane's remaining spare
+cycle must not be spent either. The bench run ``test=workload`` measures the
+figure (``FIGURE fft1024_cycles``). It read 2,646 cycles in the sign-off run
+of ``route_d``.
 
 Dispatcher
 ----------
@@ -386,7 +407,8 @@ Floorplan
 The ``fakeram7_256x32`` macro is 8.36 by 42 um, with its 75 signal pins on M4
 along one long side. It blocks M1 to M4 only, so wires on M5 and above can
 cross it. Twenty macros take 7,022 um². The outline follows from the first
-synthesis, and the sizes below are those of the planned core.
+synthesis, and the floorplan script derives it from the synthesized netlist
+(14,616 um² of cells and macros).
 
 .. list-table::
    :header-rows: 1
@@ -395,27 +417,33 @@ synthesis, and the sizes below are those of the planned core.
      - size
      - derivation
    * - core
-     - 195 x 130 um
-     - (cells + macros) / 0.53 at 3:2, with about 6,400 um² of synthesized
-       cells
+     - 204.12 x 136.08 um
+     - (cells + macros) / 0.53 at 3:2, with the height rounded to a step of
+       2.16 um and the width to the 0.054 um site
    * - macro rows
      - two rows of ten, flush with the south and north core edges
      - 2 x 42 um of the height
    * - logic band
-     - 46 um
-     - 130 − 2 x 42
+     - 52.08 um
+     - 136.08 − 2 x 42
    * - channel
-     - about 22 um
-     - (195 − 10 x 8.36) / 5, with the pairs back to back
-   * - free area
-     - 18,300 um²
-     - band 8,970 and channels 9,360
+     - 24.084 um
+     - (204.12 − 10 x 8.36) / 5, rounded down to the site
    * - die
-     - core plus a margin of about 1 um on each side for the pins
-     -
+     - 208.44 x 140.4 um (29,265 um²)
+     - core plus a margin of 2.16 um on each side for the pins
+
+The core edges lie on a step of 2.16 um, where the 0.27 um rows and the
+0.048 um grid of the SRAM's M4 pins meet. The pins of the flush macros then lie
+on the M4 tracks. With the core edges off that grid, the router found no access
+point on any macro pin (run ``route_0``).
 
 Each row is five facing pairs. The west macro of a pair is mirrored (MY) and
-the east one is not (R0), so their pins face the channel between them. Group A
+the east one is not (R0), so their pins face the channel between them.
+Neighbouring pairs stand back to back with no gap, and the outer macros of
+each row are flush with the west and east core edges. The rows are kept free
+of standard-cell rows for 2 um around every macro, which leaves room at the
+pins for hold buffers. Group A
 and TW0, TW1 form the south row, and group B and TW2, TW3 the north row, with
 the twiddle banks in the centre pair of each row. Each ping-pong stage then
 reads one row and writes the other. A channel carries the pins of its two
@@ -426,11 +454,10 @@ The lanes sit in the centre of the band, each beside its twiddle banks. Stream
 in sits at the west end and stream out at the east end, with CORDIC,
 add/subtract and the code generator between them. The queue, dispatcher,
 event queue and register block sit in the north centre of the band, under the
-north pins. The synthesized cells alone would fill the band to about 72%.
-At the routed utilization of about 60%, with the later 10,000 cells, they take
-about 8,200 um², which would fill it to 91%. The units therefore spread into
-the channels, and the local density is held to about 60%, which gives room
-for about 11,000 um² of cells.
+north pins. The band alone cannot hold the routed cells at the planned
+density, so the units spread into the channels, and the local density is held
+to about 60%. The routed layout of ``route_d`` has a utilization of 58.3% of
+the core, cells and macros together.
 
 The crossbars are split between bank side and port side. Each bank's read data
 are registered beside the macro and run to the units as one 32-bit bus, and
@@ -466,33 +493,63 @@ the band.
      - M5, M7
 
 The north and south pins run over the macro rows on M5 and M7. The stream
-pins lie within the height of the logic band, 67 pins in 46 um on two layers.
+pins lie within the height of the logic band, less the 2 um clearance of the
+macros, 67 pins in 48 um on two layers.
 
 Clock tree and scan
 -------------------
 
-One tree is built from ``clk``. Its root gates are ``u_lite_gate`` and one
+One tree is built from ``clk``. Its root gates are ``u_lite_gate``, one
 gate per unit (``u_gate_lanes``, ``u_gate_addsub``, ``u_gate_cordic``,
-``u_gate_codegen``, ``u_gate_sin``, ``u_gate_sout``), each behind
-``vdsp_clkgate``. A unit's gate is enabled by a register in the ungated domain
-that is set while the unit is busy or the core reset is active. The enable
-thus has most of the period against the early clock at the root. Synthesis
-adds leaf gates throughout. With the queue empty, all unit gates are closed.
+``u_gate_codegen``, ``u_gate_sin``, ``u_gate_sout``) and ``u_gate_xbar`` for
+both crossbars, each behind ``vdsp_clkgate``. A unit's gate is enabled by a
+register in the ungated domain that is set while the unit is busy or the core
+reset is active. The enable thus has most of the period against the early
+clock at the root. The crossbar gate is open while any unit is busy or the
+core reset is active. Synthesis adds about 790 leaf gates, and the scan swap
+stage ties the test enable of each to ``scan_en``. With the queue empty, all
+unit gates and the crossbar gate are closed.
 
-The macros' clock pins join the register tree about 60 ps ahead of the
-bank-side registers. A macro input needs 50 ps of hold plus the 8 ps
-uncertainty, which the early clock offsets, so few of the 840 macro inputs
-need hold buffers. The early clock takes 60 ps from the address and write-data
-paths into the macro, which keep about 1,030 ps, and adds it to the read path
-(see `Timing plan`_). Port registers stay within 30 ps of the mean clock arrival, since the
+The tree is built from ``BUFx4`` to ``BUFx12`` cells at a skew bound of 25 ps.
+The macros' clock pins are held off the net while it is built, because the
+tree builder would otherwise give them a tree of their own. Each is then
+connected through its own buffer beside the pin to the nearby tree net that
+brings the clock closest to 60 ps ahead of the registers. The early clock was
+meant to cover the 50 ps hold of a macro input plus the 8 ps uncertainty.
+The 60 ps was not reached, because the early tree nets lie far from the macro
+rows. The macro clocks arrive from 16 ps late to 41 ps early against the
+register mean, with 14 of the 20 macros early. Hold into the macros is
+repaired with buffers instead, 1,325 hold buffers in all, against the 4,200
+that the plan allowed for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, ``route_d``
+     - value
+   * - mean arrival at the slow corner, ``clk`` and ``lite_clk``
+     - 274 ps, 289 ps
+   * - register skew
+     - 37.2 ps
+   * - port registers against the mean arrival
+     - within 17.8 ps (30 ps allowed)
+   * - SRAM clocks ahead of the register mean
+     - -16 to +41 ps
+   * - hold buffers
+     - 1,325
+
+Port registers must stay within 30 ps of the mean clock arrival, since the
 port budgets count from it.
 
 Scan uses mux-D flops (SDFH) in sixteen chains, stitched by location after a
 first placement. No chain may be more than 10% longer than the shortest. The
 SDFH flop has only an inverted output, so data can be inverted along a chain.
-Spare flops are clocked by ``clk`` and sit on the chains. A chain that crosses
-between clock gates gets a lockup latch where the skew needs one, and
-``scan_en`` gets a buffer tree.
+Spare flops are clocked by ``clk`` and sit on the chains. The built chains
+hold 631 to 632 flops each. The flow inserts no lockup latches, and hold
+repair covers the shift paths (``shift`` hold +1.1 ps at the fast corner in
+``route_d``). ``scan_en`` gets a buffer tree, which the route stage repairs
+for slew with the enable left free, because the functional constraints hold
+it constant.
 
 Timing plan
 -----------
@@ -536,52 +593,134 @@ A path between registers has 1,141 ps after the setup uncertainty, and about
 1,080 ps for logic and wire once the derate and setup are taken. The macro
 read takes 218 ps in the typical view and 240 ps with the derate (an
 estimate), and it ends at the bank-side register beside the macro. With the
-macro clock 60 ps early, that path has over 800 ps to spare.
+macro clock at most 16 ps late, about 820 ps remain for that short wire.
 
 LVT is the base threshold voltage and RVT may be used where timing allows.
 SLVT is used only by timing repair and stays under 25% of cells. The first
 placed run with scan, clock gates, derates and uncertainty must come within 5%
-of the period (59 ps) before the RTL is frozen. Each timing exception carries
-a written reason, and none is a blanket false path.
+of the period (59 ps) before the RTL is frozen. It did, at -9.8 ps in
+``place_a`` and +39.0 ps in ``place_b``. Each timing exception carries a
+written reason, and none is a blanket false path.
+
+The sign-off run of ``route_d`` passed with the extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack, ``route_d``
+     - ``func``
+     - ``shift``
+   * - setup, slow corner
+     - +25.7 ps
+     - +5,379 ps
+   * - hold, slow corner
+     - +27.1 ps
+     - +15.9 ps
+   * - hold, typical corner
+     - +15.5 ps
+     - +5.0 ps
+   * - hold, fast corner
+     - +9.9 ps
+     - +1.1 ps
+
+SLVT cells are 5.2% of the cells in the routed layout of ``route_d``.
 
 Power
 -----
 
-With the queue empty, the unit gates are closed, so idle power is the
-ungated trunk, the queue, dispatcher, event queue and register block, the
-``lite_clk`` tree, and leakage. This must stay within 15% of the standard-cell
-power of the sustained workload. The bench runs ``test=idle`` and
-``test=workload`` give the activity for the two figures. The root gates sit
-near the tree root so that the ungated trunk stays short. Leakage grows
-quickly with SLVT, which is one more reason to hold it to repair.
+With the queue empty, the unit gates and the crossbar gate are closed, so
+idle power is the ungated trunk, the queue, dispatcher, event queue and
+register block, the ``lite_clk`` tree, and leakage. This must stay within 15%
+of the standard-cell power of the sustained workload. The bench runs
+``test=idle`` and ``test=workload`` give the activity for the two figures,
+and the ``idle_power`` check compares them (Own checks document). The root
+gates sit near the tree root so that the ungated trunk stays short. Leakage
+grows quickly with SLVT, which is one more reason to hold it to repair.
 
-The power mesh is on M8 and M9 over the M1 and M2 rails, with via stacks
-between them. M9 is the top metal, so the SoC's bumps land on the tile's
-straps. Static drop is therefore counted from the bump sites, which sign-off
-takes as its power sources. They are pads on the M9 straps, 50 um apart for
-each rail, with the VDD and VSS sites staggered by 25 um, and about ten of
-each rail fall on the core. Feeding every strap as a source would leave out
-the lateral drop in M8 and M9, which is most of the budget at this density.
+The target is not met. On the placed design with the crossbar gate, before
+the clock tree was built, idle power read 8.5% of the workload's at the
+typical corner. On the routed layout of ``route_d`` it reads 18.0% at the
+typical corner and 22.0% at the slow one, and the miss stands in the pending
+list of sign-off. Of the
+2.06 mW idle, 1.47 mW is clock power, drawn by the ungated part of the tree
+and the loads that hang on it: the SRAM clock pins, the port registers and
+the leaf gates of the queue, dispatcher and event queue.
 
-The twenty macros at 3 mW each draw 60 mW, 2.4 W/mm² over the core. With the
-logic, the plan assumes about 3.5 W/mm² (an estimate until the workload's
-power is measured), about 90 mW or 125 mA per rail at 0.7 V. The 3% limit is
-21 mV at 0.7 V. The mesh is sized against it from the bump sites.
+.. list-table::
+   :header-rows: 1
+
+   * - power at the typical corner, ``route_d``
+     - value
+   * - whole tile under the workload
+     - 120.1 mW
+   * - SRAMs under the workload (estimate, typical-only model)
+     - 108.7 mW
+   * - standard cells idle, against the workload
+     - 18.0% (2.06 mW)
+
+The power mesh is on M8 and M9 over the M1 and M2 rails. M8 runs parallel
+to the rails and crosses none of them, so thin M5 straps cross the rails and
+carry the current up to the mesh (run ``pdn_rail_stack``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes
+     - connection
+   * - M1, M2
+     - rails on every row, 0.018 um
+     - M1 to M2, M2 to M5
+   * - M5
+     - straps 0.216 um wide, a pair every 5.4 um
+     - M5 to M8, at most four rows of cuts
+   * - M5 over the SRAMs
+     - straps 0.312 um wide, a pair every 1.8 um, over the macros' M4 supply
+       pins
+     - M4 to M5, M5 to M8, at most four rows of cuts
+   * - M8, M9
+     - straps 1.6 um wide at a pitch of 5.4 um, two of each net in every
+       10.8 um
+     - M8 to M9
+
+The upper connections use a cut pitch of 0.114 um for the via spacing rules.
+A via stack from M5 to M8 leaves an M6 pad as tall as the connection, and M6
+may be at most 0.64 um tall, so the connection is capped at four rows of
+cuts. The SRAMs have a grid of their own, because each draws
+3 mW through supply pins on M4.
+
+M9 is the top metal, so the SoC's bumps land on the tile's straps. Static
+drop is therefore counted from the bump sites, which sign-off takes as its
+power sources. They are pads on the M9 straps, 50 um apart for each rail, with
+the VDD and VSS sites staggered by 25 um, twelve sites of each rail on the
+tile. ``scripts/bump_sites.py`` writes them from the placed DEF into the
+sign-off configuration. Feeding every strap as a source would leave out the
+lateral drop in M8 and M9, which is most of the budget at this density.
+
+The twenty macros at 3 mW each draw 60 mW, 2.4 W/mm² over the core. The 3%
+limit is 21 mV at 0.7 V, and the mesh is sized against it from the bump
+sites. In ``route_d`` the worst static drop is 1.16% (8.1 mV) on VDD, beside
+the macro in the south-west corner, and 1.01% on VSS.
 
 Spare cells
 -----------
 
-Spare cells take at least 2% of the standard-cell area, about 160 um² at the
-routed size. A group must lie within 25 um of any point of the logic area. A
-regular grid loses its nodes to the macros, so the groups are placed from the
-floorplan's geometry. One group sits in the middle of each channel, where the
-farthest point is √(21² + 11²) = 24 um away. Two rows of groups run along the
-band, each 11.5 um (a quarter of the band's height) from its nearer edge. No
-point of the band is more than 11.5 um across from a row, so groups in a row
-may be up to 2 x √(25² − 11.5²) = 44 um apart. At eight groups a row they are
-about 24 um apart, which leaves margin for legalization. Groups
-at both ends of the band complete the cover, about 28 groups in all, of about
-6 um² each.
+Spare cells take at least 2% of the standard-cell area, about 180 um² of the
+9,044 um² of cells in ``route_d``. A group must lie within 25 um of any point
+of the logic area. A regular grid loses its nodes to the macros, so the groups
+are placed from the floorplan's geometry, which the spare-cell stage reads
+back from the placed macros. One group sits in the middle of each channel,
+where the farthest point is √(21² + 12²) = 24.2 um away. Two rows of groups
+run along the band, each 13 um (a quarter of the band's height) from its
+nearer edge. A group is given a reach of 22 um, which leaves 3 um for its own
+size, so groups in a row may be up to 2 x √(22² − 13²) = 35.5 um apart, and
+six groups a row cover the band. That makes 22 groups in all, ten in the
+channels and twelve in the band, each of seven sets of cells.
+
+The spare cells are sized at 2.5% of the cell area so that the later clock
+tree and hold buffers leave more than 2%. In ``place_b`` they take 2.62%, and
+no point of the logic area is more than 22.3 um from a group
+(``scripts/check_spares.py``).
 
 The groups hold a mix of gates and flops, so that a B1 change of up to 30
 gates can be drawn from the groups nearest its logic. The spare flops are
@@ -600,8 +739,8 @@ is a few gates.
    * - point in A0
      - use in A0
      - use in B1
-   * - each unit's registered last-read pulse
-     - read-side clock-gate enable
+   * - each unit's registered last-read pulse, from the read crossbar
+     - registered in the dispatcher, read only by an assertion
      - source release
    * - the dispatcher's registered source-release pulse per unit
      - kept, unused for release
