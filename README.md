@@ -1,0 +1,95 @@
+# Vector DSP tile
+
+`vdsp_tile` is one of the twelve vector DSP tiles of a 5G small-cell baseband
+SoC, built in ASAP7 for 850 MHz. A command queue and a release-based
+dispatcher issue 128-bit vector commands to two FFT lanes (serial radix-2/4
+butterfly into a complex multiply-accumulate), an add/subtract unit, a
+pipelined CORDIC and a code generator with correlator. Sixteen data banks and
+four twiddle banks (twenty `fakeram7_256x32` macros) hold the vectors, samples
+stream in and out on 64-bit AXI4-Stream, and registers sit on AXI4-Lite. The
+block is hardened flat as one level.
+
+![routed layout](doc/images/vdsp_tile_routed.png)
+
+## Targets and results
+
+Figures of the routed A0 layout `route_d` (flow at commit `d96b591`), from the
+whole sign-off run and the project's own checks. Figures that rest on the
+typical-only SRAM model are estimates.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| core clock, slow corner (SS 0.63 V 100 C) | 1,176 ps | setup slack +25.7 ps, hold +9.9 ps (fast) | sign-off `slack` |
+| shift mode | 10 ns | setup +5.38 ns, hold +1.1 ps (fast) | sign-off `slack` |
+| 1,024-point FFT at two lanes | at most 2,660 cycles | 2,646 cycles | bench `test=workload` |
+| lane latency | at most 15 cycles | 14 cycles | `make check-latency` |
+| cells | about 50,000 (at most 100,000) | 51,570 synthesized, 59,551 placed | sign-off `size`, `placement` |
+| outline | 3:2 at 53% start | die 208.44 x 140.40 um, core 204.12 x 136.08 um, 58.3% routed | sign-off `placement` |
+| static IR drop, SRAMs at 3 mW | at most 3% | 1.16% (8.1 mV), from the bump sites | sign-off `ir` |
+| SLVT share | at most 25% of cells | 5.2% | `make check-vt` |
+| idle standard-cell power | at most 15% of workload | **18.0%** at TT (not met) | `make check-power` |
+| spare cells | at least 2%, a group within 25 um | 2.62%, 22.3 um | `scripts/check_spares.py` |
+| scan | 16 chains within 10% | 631 to 632 flops, all shift | `make check-scan` |
+| port registers | within 30 ps of the mean clock arrival | 17.8 ps | sign-off `clocks` |
+| power (workload, TT) | | 120.1 mW, 108.7 mW of it SRAM (estimate) | sign-off `power` |
+| coverage, mutants | 90%, 85% and 70% | 99.5% lines, 99.3% branches; 30 of 30, 17 of 20 | sign-off `coverage`, `mutants` |
+
+The whole sign-off run of `route_d` gave SIGNOFF PASS. The design is not yet
+signed off as a whole, because one of the project's own checks misses its
+limit: idle power is 18.0% of the workload's standard-cell power against 15%
+(see `signoff/pending` and the run records in `runs/`). The B1 metal respin is
+not started.
+
+## Layout of the repository
+
+| folder | content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `rtl/files.f` gives the order |
+| `tb/` | the self-checking top-level testbench and its run list |
+| `model/` | the bit-exact reference model, the bank-map sweep and the Murphi models of the dispatcher |
+| `tests/` | vectors and bad inputs written by the project (`tests/cases/`), simulation models of the macro and clock gate (`tests/models/`), unit benches (`tests/unit/`) |
+| `constraints/` | SDC by mode (`func`, `shift`) |
+| `flow/` | one layout script per stage, OpenROAD commands and variables |
+| `scripts/` | the project's own checks and small utilities |
+| `signoff/` | sign-off configuration, locked limits, bump sites and pending items |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
+| `doc/` | specification, interface, microarchitecture, arithmetic, review table, integration notes |
+| `runs/` | the table of runs and a record of each run that decided something |
+
+## Building and testing
+
+The tools are those listed in `tools/README.rst`, the ASAP7 platform under
+`$FLOW_HOME`, and the installed `signoff` command, which is the project's
+sign-off and is needed for the tests. `build/` holds every result and is not
+committed.
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and
+`mutants`, the flow from synthesis through placement (it fails on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro or
+an unconnected supply), the equivalence of the placed netlist with the RTL,
+the early sign-off run on the placed DEF, and the floorplan and spare-cell
+checks with their bad inputs.
+
+Other targets:
+
+| target | what it does |
+|---|---|
+| `make signoff` | rebuilds everything to GDS and the hand-off views, then runs the whole sign-off and the own checks (outside CI, about 25 minutes) |
+| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC under `build/vdsp_tile/views/` |
+| `make own-checks`, `make own-checks-bad` | the project's own checks, and each on its bad input |
+| `make model` | the Murphi models of the dispatcher (needs the `rumur` package) |
+| `python3 -m model.banks`, `python3 -m model.fft` | the bank-conflict sweep and the FFT checks against numpy |
+
+## Status
+
+RTL freeze is not declared yet. Open items:
+
+- idle power, 18.0% against 15% (`signoff/pending`);
+- the B1 stepping (dispatcher source release at last read, sticky saturation
+  flag) is not built;
+- the planned 60 ps SRAM clock advance was not reached (-16 to +41 ps); hold
+  into the SRAMs is met with buffers instead.
