@@ -123,54 +123,41 @@ pipeline, and it is left out.
 Results
 -------
 
-The placed layout is ``place_b``, and the routed one is the first run through
-the clock tree and routing, checked with its extracted parasitics.
+The figures below come from ``make signoff`` on a clean checkout at commit
+``ddac8a4`` (the layout ``route_d``, checked with its extracted parasitics).
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - placed (``place_b``)
-     - routed
+     - result
    * - ``scan_shift``
-     - fail: 16 chains of 631 to 632 flops (0.2%), none shifts
-     - fail: as placed
+     - pass: 16 chains of 631 to 632 flops (spread 0.2%), each shifts after
+       exactly its length
    * - ``xprop`` (RTL)
      - pass: 0 unknown control outputs
-     - pass: 0
    * - ``slvt_share``
-     - pass: 5.5%
-     - pass: 4.8%
+     - pass: 5.2%
    * - ``utilization``
-     - pass: 57.6%
-     - pass: 58.0%
+     - pass: 57.8%
    * - ``idle_power`` at TT
-     - pass: 12.5% (1.086 of 8.656 mW)
-     - fail: 26.1% (2.928 of 11.202 mW)
+     - fail: 18.0%
    * - ``idle_power`` at SS, shown only
-     - 17.0% (1.235 of 7.273 mW)
-     - 29.9% (2.820 of 9.427 mW)
+     - 22.0%
    * - ``lane_latency`` (RTL)
      - pass: 14 cycles for radix-4 stages and both element products, 12 for
        radix-2 stages
-     - pass: 14
 
 Every bad input failed its check with exit 1: a cut chain (chain 7 of 315
-flops, 316 flops on no chain), 20 unknown control outputs, 50% SLVT, 18.0%
-idle power with the unit gates held open, and 16 cycles of lane latency.
+flops, 316 flops on no chain), 20 unknown control outputs, 50% SLVT, idle
+power with the unit gates held open, and 16 cycles of lane latency.
 
-The chains do not shift because 790 of the 797 clock gates, the ones that
-synthesis added, have their test enable tied low. In shift mode the flops
-behind them get a clock only where the functional enable happens to be 1, and
-every chain passes through such flops. With the test enable of every gate on
-``scan_en``, both netlists pass (16 chains of 631 to 632 flops, each shifting
-after exactly its length). The simulation has no delays, so it shows the
-connections of the chains, and hold in shift mode is left to timing.
-
-Idle power doubles from placement to routing because the clock tree is built.
-At idle the tree ahead of the gates still runs: 217 buffers that drive 420
-clock gates (mainly the leaf gates of the crossbars, queue, dispatcher and
-event queue), 541 flops (288 of them the crossbar's bank-side registers) and
-the clock pins of all 20 macros. Its clock power is 2.06 mW idle against
-3.37 mW under the workload. The macros are left out of the figure, but their
-own 48 mW hardly changes between idle and workload for the same reason.
+The first runs found two faults, recorded in the run record of the first own
+checks. No chain shifted, because synthesis ties the test enable of the clock
+gates that it infers low, and the scan-swap stage now ties it to ``scan_en``. The
+simulation has no delays, so it shows the connections of the chains, and hold
+in shift mode is left to timing. Idle power read 26.1% on the first routed
+layout. The crossbar root gate brought it to 18.0%, which is still over the
+limit and stands in ``signoff/pending``. At idle the clock tree ahead of the
+gates still runs: the SRAM clock pins and their buffers, the port registers
+and the leaf gates of the queue, dispatcher and event queue.
