@@ -13,8 +13,9 @@ block is hardened flat as one level.
 
 ## Targets and results
 
-Figures of the routed A0 layout `route_d` (flow at commit `d96b591`), from the
-whole sign-off run and the project's own checks. Figures that rest on the
+Figures of the routed A0 layout `route_d`, as `make signoff` rebuilt it on a
+clean checkout at commit `ddac8a4` (`runs/signoff_clean.rst`), from the whole
+sign-off run and the project's own checks. Figures that rest on the
 typical-only SRAM model are estimates.
 
 | target | limit | measured | source |
@@ -34,9 +35,8 @@ typical-only SRAM model are estimates.
 | power (workload, TT) | | 120.1 mW, 108.7 mW of it SRAM (estimate) | sign-off `power` |
 | coverage, mutants | 90%, 85% and 70% | 99.5% lines, 99.3% branches; 30 of 30, 17 of 20 | sign-off `coverage`, `mutants` |
 
-The whole sign-off run of `route_d` gave SIGNOFF PASS. The design is not yet
-signed off as a whole, because one of the project's own checks misses its
-limit: idle power is 18.0% of the workload's standard-cell power against 15%
+The whole sign-off run gave SIGNOFF PASS. The design is not yet signed off as
+a whole, because one of the project's own checks misses its limit: idle power is 18.0% of the workload's standard-cell power against 15%
 (see `signoff/pending` and the run records in `runs/`). The B1 metal respin is
 not started.
 
