@@ -251,7 +251,7 @@ module vdsp_tile
     .gated_clk   (unit_clk[SOUT_UNIT])
   );
 
-  // crossbars stop with the units, so the idle tile clocks only the queue, dispatcher and registers
+  // crossbars and SRAMs stop with the units, so the idle tile clocks only the queue, dispatcher and registers
   logic xbar_clk;
 
   vdsp_clkgate u_gate_xbar (
@@ -503,7 +503,7 @@ module vdsp_tile
   // data banks, a reader and a writer never meet on one bank
   for (genvar bank = 0; bank < DATA_BANKS; bank++) begin : gen_db
     vdsp_sram u_bank (
-      .clk   (clk),
+      .clk   (xbar_clk),
       .ce    (read_ce[bank] || write_ce[bank]),
       .we    (write_ce[bank]),
       .addr  (read_addr[bank] | write_addr[bank]),
@@ -521,7 +521,7 @@ module vdsp_tile
 
   for (genvar bank = 0; bank < 2 * LANES; bank++) begin : gen_tw
     vdsp_sram u_bank (
-      .clk   (clk),
+      .clk   (xbar_clk),
       .ce    (twiddle_read[bank] || twiddle_we),
       .we    (twiddle_we),
       .addr  ((twiddle_read[bank] ? twiddle_read_addr[bank] : 8'd0) | (twiddle_we ? twiddle_addr : 8'd0)),
