@@ -12,11 +12,16 @@ detailed_placement
 
 # the SRAMs leave the clock net during the build, since the tree builder would give them a tree of their own
 set macro_pins {}
+set macro_root NULL
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set iterm [$inst findITerm clk]
   lappend macro_pins $iterm
+  set macro_root [$iterm getNet]
   $iterm disconnect
+}
+if {$macro_root eq "NULL"} {
+  error "cts: the SRAM clock pins are on no net"
 }
 puts "cts: [llength $macro_pins] macro clock pins held back"
 
@@ -37,9 +42,19 @@ proc clock_arrival {pin scene} {
   return ""
 }
 
-# buffer nets of the ungated tree, with their arrival at the slow corner
+# the SRAMs' own clock branch and its buffer nets, with their arrival at the slow corner
 set candidates {}
-set pending [list [[$block findBTerm clk] getNet]]
+set pending [list $macro_root]
+foreach iterm [$macro_root getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set arrival [clock_arrival [$inst getName]/[[$iterm getMTerm] getName] slow]
+    if {$arrival ne ""} {
+      lappend candidates [list $macro_root $arrival [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+  }
+}
 while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
