@@ -35,7 +35,8 @@ def main():
         if entry["master"].startswith("fakeram"):
             macros.append(box)
             continue
-        if entry["master"].startswith("TAPCELL"):
+        # taps, fill and decap are no standard-cell logic, and a routed layout has its rows filled
+        if entry["master"].startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
         area = (box[2] - box[0]) * (box[3] - box[1])
         cell_area += area
