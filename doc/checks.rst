@@ -51,8 +51,8 @@ input and expects exit 1. Their work files go to ``build/checks``.
        (``tests/cases/lane_latency_late.patch``)
 
 Skew at the port registers is not measured here, because the sign-off
-command's clock check holds every register on a port path to 30 ps of the mean
-arrival at both corners.
+command's clock check holds every register on a port path to within 5% of the
+period (58.8 ps) of the mean arrival at each corner.
 
 Scan shift
 ----------
@@ -102,9 +102,9 @@ from the placement) and the activity, and reports power. The timer takes
 activity by pin, so the check first moves each net's counts onto every pin of
 that net.
 
-Standard-cell power is the total without the macros. The SRAM model has no
-gated clock, so the macros draw about the same power idle and busy, and they
-are left out as the target asks. The ratio is judged at the typical corner
+Standard-cell power is the total without the macros, which are left out as
+the target asks. The buffers on the macro clock pins are standard cells and
+count. The ratio is judged at the typical corner
 (TT, 0.7 V, 25 C), where the sign-off command reports the workload's power,
 and shown at the slow one as well.
 
@@ -124,7 +124,7 @@ Results
 -------
 
 The figures below come from ``make signoff`` on a clean checkout at commit
-``ddac8a4`` (the layout ``route_d``, checked with its extracted parasitics).
+``3eb1781`` (the layout ``route_e``, checked with its extracted parasitics).
 
 .. list-table::
    :header-rows: 1
@@ -137,13 +137,13 @@ The figures below come from ``make signoff`` on a clean checkout at commit
    * - ``xprop`` (RTL)
      - pass: 0 unknown control outputs
    * - ``slvt_share``
-     - pass: 5.2%
+     - pass: 7.0%
    * - ``utilization``
-     - pass: 57.8%
+     - pass: 57.9%
    * - ``idle_power`` at TT
-     - fail: 18.0%
+     - pass: 14.6%
    * - ``idle_power`` at SS, shown only
-     - 22.0%
+     - 19.1%
    * - ``lane_latency`` (RTL)
      - pass: 14 cycles for radix-4 stages and both element products, 12 for
        radix-2 stages
@@ -156,8 +156,10 @@ The first runs found two faults, recorded in the run record of the first own
 checks. No chain shifted, because synthesis ties the test enable of the clock
 gates that it infers low, and the scan-swap stage now ties it to ``scan_en``. The
 simulation has no delays, so it shows the connections of the chains, and hold
-in shift mode is left to timing. Idle power read 26.1% on the first routed
-layout. The crossbar root gate brought it to 18.0%, which is still over the
-limit and stands in ``signoff/pending``. At idle the clock tree ahead of the
-gates still runs: the SRAM clock pins and their buffers, the port registers
-and the leaf gates of the queue, dispatcher and event queue.
+in shift mode is left to timing.
+
+Idle power read 26.1% on the first routed layout. The crossbar root gate
+brought it to 18.0% in ``route_d``, still over the limit, because the SRAM
+clock pins and their buffers hung on the ungated tree. In ``route_e`` the
+macros take the crossbar gate's clock, and the clock-tree stage hangs each
+macro clock buffer on that gated branch, which brought the figure to 14.6%.

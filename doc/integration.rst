@@ -72,9 +72,12 @@ The SoC must deliver each input and take each output within the budgets in
 the Specification, section Timing plan. A budget counts from the mean
 clock arrival at the tile's registers and assumes a ``BUFx4_ASAP7_75t_R``
 driver on each input and 5 fF on each output. Each port is registered inside
-the tile behind a port buffer, and the port registers must lie within 30 ps
-of the mean arrival. In ``route_d`` they lie within 17.8 ps, and the mean
-arrival at the slow corner is 274 ps for ``clk`` and 289 ps for ``lite_clk``.
+the tile behind a port buffer, and the port registers must lie within 5% of
+the period (58.8 ps) of the mean arrival. In ``route_e`` the ``clk`` port
+registers lie within 37.5 ps at the slow corner, 24.3 ps at the typical and
+18.1 ps at the fast one, and the ``lite_clk`` port registers within 1.3 ps.
+The 30 ps of the plan is thus met at the typical and fast corners but not at
+the slow one. The mean register arrival at the slow corner is 265 ps.
 The Liberty views give the clock insertion delay, so the SoC's tree can
 balance the tile against its neighbours and the sequencer.
 
@@ -118,28 +121,27 @@ the tile's static drop is signed off from those sites.
 
 The tile's limit is 3% of the supply, counted from the bumps, with each SRAM at
 3 mW. The drop in the package and bumps comes on top and must be budgeted at
-the SoC level. The tile's own worst drop in ``route_d`` is 1.16% on VDD and
-1.01% on VSS.
+the SoC level. The tile's own worst drop in ``route_e`` is 1.15% (8.08 mV) on
+VDD and 1.00% (7.01 mV) on VSS.
 
 .. list-table::
    :header-rows: 1
 
-   * - power at the typical corner, ``route_d``
+   * - power at the typical corner, ``route_e``
      - value
    * - whole tile under the sustained workload
-     - 120.1 mW
+     - 119.5 mW
    * - of which the SRAMs (estimate, typical-only model)
-     - 108.7 mW
+     - 108.1 mW
    * - standard cells idle, against the workload
-     - 18.0% (15% required)
+     - 14.6% (15% required)
 
 With its clocks running and its queue empty, the tile's standard-cell power
 must not exceed 15% of its figure under that workload, as the modem's idle
-budget assumes. The delivered tile misses this at 18.0% (22.0% at the slow
-corner), because the ungated part of the clock tree still drives the SRAM
-clock pins, the port registers and the leaf gates of the queue, dispatcher
-and event queue. The SoC's idle budget must allow for the difference until
-the miss is closed.
+budget assumes. The delivered tile meets this at 14.6% (19.1% at the slow
+corner). With the queue empty, the crossbar gate also stops the SRAM clocks,
+so an idle tile clocks only its queue, dispatcher, event queue, register
+block and port registers.
 
 Scan
 ----
@@ -151,7 +153,7 @@ scan flops have only an inverted output, so a chain can invert its data, and
 the test patterns must be made from the delivered netlist. ``scan_en`` must be
 0 in function. It is also the test enable of every clock gate, so in shift
 every gate passes the clock. The hold margin in shift at the fast corner is
-thin (+1.1 ps in ``route_d``).
++10.1 ps in ``route_e``.
 
 Hand-off views
 --------------

@@ -180,8 +180,10 @@ Clock gating
 Each unit has a root clock gate behind ``vdsp_clkgate``. Its enable is a
 register in the ungated domain that is 1 while the unit is busy or while the
 core reset is active, so the unit sees reset edges and starts one edge after
-issue. Both crossbars sit behind one more root gate, ``u_gate_xbar``, which is
-open while any unit is busy or the core reset is active. The ``lite_clk`` gate
+issue. Both crossbars and the twenty SRAMs sit behind one more root gate,
+``u_gate_xbar``, which is open while any unit is busy or the core reset is
+active. Every bank access comes from a crossbar or a busy lane, so the macros
+lose no edge they need. The ``lite_clk`` gate
 is enabled by the ``lite_phase`` port register. Synthesis adds leaf gates
 throughout, and the scan swap stage ties the test enable of each to
 ``scan_en``.
