@@ -5,7 +5,7 @@ RTL_FILES = $(shell grep -v "^\#" $(FILE_LIST) 2>/dev/null)
 SIGNOFF_CONFIG = signoff/vdsp_tile.toml
 CHECK_DIR = build/checks
 
-.PHONY: bumps picture all synth floorplan pdn place early check check-floorplan check-spares check-bad equiv ci model clean \
+.PHONY: bumps picture all synth floorplan pdn place early check check-floorplan check-spares check-bad equiv ci model clean review \
   own-checks own-checks-bad check-scan xprop check-vt check-power check-latency \
   cts route gds views view-corner signoff picture-routed
 .DELETE_ON_ERROR:
@@ -68,8 +68,13 @@ check-bad:
 	! python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def
 	! python3 scripts/check_spares.py tests/cases/spares_bad.def
 
+# bench runs of the second review's cases, on the design and on copies with the faults they must catch
+review:
+	python3 tests/unit/review/run.py --simulator "$(RTL_SIM)" --work build/review
+
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci
+	$(MAKE) review
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) early

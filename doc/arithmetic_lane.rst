@@ -113,6 +113,14 @@ radices. The block scaling shift ``param0[1:0]`` is normally 2 in a radix-4
 stage and 1 in the radix-2 stage, so the transform returns ``X[k] / N``
 forward and exactly the inverse DFT, ``(1/N) sum X[k] W^-nk``, for the inverse.
 
+The shift is chosen by firmware for each stage and carried by the stage's own
+command to every lane. The lanes measure no block maximum and keep no exponent
+from one command to the next, so the stages of two transforms can be queued
+in any interleaving, and both lanes of a stage always apply the same shift.
+Firmware that runs a smaller shift to keep precision learns of an overflow
+from the saturation flag of the stage's completion event, and can repeat the
+transform with a larger shift.
+
 After the last stage element ``i`` holds ``X[rev(i)]``, where ``rev``
 reverses the ``n`` bits. Reading the result with the bit-reversed pattern
 therefore gives natural order, for every mix of radices.

@@ -163,3 +163,30 @@ brought it to 18.0% in ``route_d``, still over the limit, because the SRAM
 clock pins and their buffers hung on the ungated tree. In ``route_e`` the
 macros take the crossbar gate's clock, and the clock-tree stage hangs each
 macro clock buffer on that gated branch, which brought the figure to 14.6%.
+
+Surviving mutants
+-----------------
+
+The sign-off command's mutant check passes with all 30 general mutants and
+17 of the 20 control mutants caught. The three survivors change logic that no
+command accepted by the dispatcher reaches, so no bench run can catch them.
+They are listed here as weaknesses of the RTL, which is frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no run reaches it
+   * - the chain link into the code generator loads its spare register on
+       the inverted condition (``vdsp_tile``, ``gen_consumer[3]``)
+     - the correlator takes an operand in every cycle of its command, and a
+       pair's element counts must match, so its link never fills the spare
+       register
+   * - the CORDIC writer's twiddle-set test stuck at 1 (``vdsp_wxbar``,
+       ``gen_writer[3].active_q``)
+     - a CORDIC command whose destination is the twiddle set is rejected with
+       code 2, so the test only matters for stream in
+   * - the reset of ``sum_valid_q`` in lane 1's multiplier removed
+       (``vdsp_cmac``)
+     - the register copies the product's valid bit, which is reset, so it is
+       0 from the second reset cycle on, and every reset lasts at least four

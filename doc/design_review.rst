@@ -156,6 +156,101 @@ here.
        macros.
      - met by buffers
 
+Second review
+-------------
+
+A second review of the plan, again by reading the plan and the requirements
+alone, gave the cases below after the A0 layout. Each was tried on the design
+as it stood, with the test named in the table. All five held for the plan as
+written, and the design already avoided each of them, so no RTL changed. Each
+new test was also run on a copy of the RTL with the fault of the case put
+back, and failed there (``make review``, patches in ``tests/cases``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 24 10
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR-13
+     - With every root gate open during reset, the ``lite_clk`` gate passes
+       every core pulse while ``lite_rst_n`` is low. The register port's
+       reset fan-out then has 1.176 ns in silicon but is timed over 2.353 ns,
+       so some registers can leave reset one ``lite_clk`` edge after others.
+     - serious
+     - The ``lite_clk`` gate is enabled by ``lite_phase_q`` alone, which has
+       no reset, and the SoC keeps ``lite_phase`` toggling through both
+       resets (Interface document, section Clocks).
+     - ``tests/unit/clocks/lite_clock_tb.sv`` on ``test=reset_lite`` and
+       ``test=reset_core``: no ``lite_clk`` pulse that ``lite_phase`` did not
+       ask for, in or out of reset. It fails on the plan's gate
+       (``lite_gate_reset.patch``).
+     - met
+   * - DR-14
+     - A lane that takes its block scaling shift from its own latest maximum
+       gives the second stage of transform X the maximum of transform Y when
+       their stages are queued as X1, Y1, X2, Y2, and two lanes of one stage
+       can choose different shifts.
+     - serious
+     - The shift is a field of each stage command (``param0[1:0]``), chosen
+       by firmware and sent to every lane. The lanes keep no exponent between
+       commands, and an overflow is reported by the saturation flag of the
+       stage's event.
+     - ``test=fft``: two 1,024-point transforms queued stage by stage, one
+       full-scale with shifts 2, 2, 2, 2, 2 and one small with 0, 1, 0, 1, 0,
+       against the model. It fails on a lane that carries the shift over
+       from its previous command (``lane_shift_carried.patch``).
+     - met
+   * - DR-15
+     - CORDIC fed by add/subtract, add/subtract fed by lane 0, and lane 0
+       reading the CORDIC's destination. The first pair passes the overlap
+       check and issues, lane 0 then waits for banks that the CORDIC holds,
+       and the three wait on each other until reset.
+     - serious
+     - A pair whose producer is itself chained is rejected with code 6. The
+       producer behind is then checked as an ordinary head, so its own pair
+       runs.
+     - ``test=chain`` with exactly this queue: error 6, then the add/subtract
+       pair runs and its results match. It fails without the rule
+       (``chain_producer_chained.patch``). The Murphi models have two units
+       and do not reach this case.
+     - met
+   * - DR-16
+     - In B1 a bank is free once the last read issues. If a stalled unit
+       left words at the macro output or in the bank-side register, a writer
+       issued after the release could overwrite them.
+     - serious
+     - A reader issues a read only with room in its return buffer for every
+       read in flight, and the request, macro and bank-side stages never
+       stall. In B1 the twiddle banks are still released at completion,
+       because a lane reads its twiddles at least five cycles after its
+       operands.
+     - the return-buffer assertion of every reader in all twelve bench runs,
+       and ``test=chain`` with stream out stalled after its last reads while
+       stream in to the same banks, and to the twiddle set, waits behind it.
+       The assertion fires when a reader ignores the room
+       (``read_without_room.patch``). The B1 runs of the same cases are in
+       the specification's test plan for B1, which is not built yet.
+     - met in A0
+   * - DR-17
+     - The plan's claim that strides that are multiples of eight fall in
+       different banks is false. With eight banks, elements 0 and 72 both lie
+       in bank 0, and no fixed map avoids every stride.
+     - serious
+     - The strided pattern is a rotation of the index bits, so only strides
+       that are powers of two can be named, and the two elements of a cycle
+       always differ in one address bit. The crossbars have no means to
+       serialize two accesses to one bank, so no other stride is offered.
+     - ``python3 -m model.banks`` (every pattern that the command format
+       allows, no clash) and ``python3 -m model.banks --any-stride``, which
+       lists the clashes of the other strides (stride 72 at 0 and 72, eight
+       banks) and exits with 1
+     - met by the command format
+
 Every fix is in the design, and each test or run named above passes. The
 bench runs are the twelve of the top-level testbench, and the own checks are
 run by ``make own-checks``. The whole sign-off run of ``route_e`` gave

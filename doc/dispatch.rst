@@ -113,6 +113,15 @@ first operand comes over the link. A producer uses its sources only, since its
 results go over the link. The dot product and the correlation count as one
 result. A chained consumer at the head waits while the next entry is empty.
 
+A chain is never longer than a pair. The pair check sees only the head and
+the next entry, so a producer that is itself chained would issue without its
+own producer, which stays in the queue and may need the banks of the pair.
+With CORDIC fed by add/subtract, add/subtract fed by lane 0, and lane 0
+reading the CORDIC's destination, the three would wait on each other until
+reset. Such a pair is rejected with code 6, and the producer then heads the
+queue as a consumer with its own producer behind it. ``test=chain`` runs this
+queue.
+
 Events and ERROR
 ----------------
 

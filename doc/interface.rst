@@ -106,6 +106,12 @@ a period of 2.353 ns, and the AXI4-Lite port samples and drives on those
 edges only. Both clocks leave one tree root, so every transfer between them is
 synchronous. While ``scan_en`` is 1 the gate passes every ``clk`` pulse.
 
+The gate has no other enable. It is not opened by either reset, and
+``lite_phase`` has no reset of its own, so ``lite_clk`` keeps its 2.353 ns
+period while ``rst_n`` or ``lite_rst_n`` is low. The SoC must keep
+``lite_phase`` toggling through both resets, because the register port
+resets only on ``lite_clk`` edges.
+
 Resets
 ------
 
@@ -254,7 +260,11 @@ power of two, ``N = 2^n``.
 
 Every pattern is a permutation of the ``n`` index bits, so the consecutive
 elements ``2k`` and ``2k+1`` of a sequence differ in one address bit and lie
-in different banks. The stream units and the lane group rely on this.
+in different banks. The stream units and the lane group rely on this. Strides
+that are not a power of two are not offered. Any fixed bank map puts two
+addresses of some such stride in one bank (with 8 banks, elements 0 and 72
+both lie in bank 0), and the crossbars cannot serialize two accesses to one
+bank.
 
 Operations
 ~~~~~~~~~~

@@ -174,6 +174,15 @@ register, and the request is at the bank in the cycle after it.
    * - 3
      - port-side return buffer
 
+The request, macro and bank-side stages have no enable and never stall. A
+reader counts the reads in flight and issues one only when the return buffer
+has room for it and for every read before it, so a word that leaves the macro
+always moves on to the buffer two edges later. When a unit stalls, its words
+wait in its own return buffer and never at the macro output or in the shared
+bank-side register. A bank is therefore finished with a read two edges after
+the read's request, which the early source release of B1 relies on. An
+assertion in each reader checks that the return buffer never overflows.
+
 Clock gating
 ------------
 
@@ -184,6 +193,9 @@ issue. Both crossbars and the twenty SRAMs sit behind one more root gate,
 ``u_gate_xbar``, which is open while any unit is busy or the core reset is
 active. Every bank access comes from a crossbar or a busy lane, so the macros
 lose no edge they need. The ``lite_clk`` gate
-is enabled by the ``lite_phase`` port register. Synthesis adds leaf gates
+is enabled by the ``lite_phase`` port register alone. It is not opened by a
+reset, because a full-rate ``lite_clk`` during reset would break the 2.353 ns
+timing of the register port's reset fan-out, and ``lite_phase`` already gives
+the register port its reset edges. Synthesis adds leaf gates
 throughout, and the scan swap stage ties the test enable of each to
 ``scan_en``.

@@ -115,9 +115,15 @@ synchronous and active low, because no ASAP7 scan flop has an asynchronous
 reset. Each is registered once at its port (``rst_q`` in the top, the lite
 reset register in ``vdsp_regs``) and then fanned out as a timed net.
 
-A synchronous reset needs clock edges. The root clock gates are therefore open
-while its domain's registered reset is active, and synthesis keeps the reset
-inside the enables of the leaf gates it adds. The minimum reset widths of the
+A synchronous reset needs clock edges. The root gates of the units and the
+crossbars are therefore open while the registered core reset is active, and
+synthesis keeps the reset inside the enables of the leaf gates it adds. The
+``lite_clk`` gate is the exception. It follows ``lite_phase_q`` alone, which
+has no reset, so ``lite_clk`` keeps its 2.353 ns period through both resets
+and the register port's reset fan-out is timed as the constraints state. A
+gate opened by the reset would run ``lite_clk`` at the core rate, and a reset
+path that signs off at 2.353 ns could release some registers one ``lite_clk``
+edge before others. The minimum reset widths of the
 Interface document, section Resets, cover the port register, the register
 that enables the root gate and the first gated edge, with margin.
 
@@ -137,9 +143,12 @@ DB15). A group holds 2,048 samples, so a 2,048-point vector fills a group and
 its ping-pong pair fills both. A vector lies in an aligned bank set of two,
 four or eight banks, normally the smallest that holds it. Within a set, the
 bank of an element is an XOR fold of the bit groups of its address (Interface
-document, section Bank sets). Consecutive and bit-reversed pairs, strides
-that are multiples of eight, and the lockstep accesses of the lanes then fall
-in different banks. The split of the reference (section IV.E) keeps each
+document, section Bank sets). Consecutive and bit-reversed pairs, pairs of a
+power-of-two stride, and the lockstep accesses of the lanes then fall in
+different banks. Other strides are not offered, because a fixed map puts two
+addresses of any such stride in one bank (elements 0 and 72 of an eight-bank
+set, or 0 and 3 of a two-bank set), and the crossbars do not serialize two
+accesses to one bank. The split of the reference (section IV.E) keeps each
 vector in consecutive locations and so limits the butterflies that can run in
 parallel in early stages. The fold lets all lanes run in all stages.
 
@@ -167,9 +176,13 @@ figure that rests on it is an estimate.
 A command owns the banks that it names, as source or destination, from issue
 until release, and its source and destination sets must not overlap. Two
 commands never share a bank. In A0 a command's banks are released when it
-completes. In B1 its source banks are released when its last read issues.
-Lane-group commands, and stream in to the twiddle set, also own the twiddle
-banks.
+completes. In B1 its source data banks are released when its last read
+issues. Lane-group commands, and stream in to the twiddle set, also own the
+twiddle banks, which are released at completion in both steppings. A lane
+reads its twiddle factor or coefficient at least five cycles after the operand,
+and later still when a chain link stalls it, so a release with the last
+operand read would let stream in overwrite a coefficient that is still to be
+read.
 
 Units
 -----
@@ -776,11 +789,14 @@ is a few gates.
      - bit 15 reserved, reads 0
      - bit 15 is the sticky saturation flag
 
-The first change frees a command's source banks when its last read issues
-instead of when it completes, so a following writer can start earlier. The
-release takes effect in the cycle after the unit's last-read pulse, as a
-completion's does in A0, and the unit and destination banks are still
-released at completion. The second adds a sticky
+The first change frees a command's source data banks when its last read
+issues instead of when it completes, so a following writer can start earlier.
+The release takes effect in the cycle after the unit's last-read pulse, as a
+completion's does in A0, and the unit, the destination banks and the twiddle
+banks are still released at completion. The read path never holds a word at a
+macro output or in a bank-side register (microarchitecture, section Banks
+and crossbars), so a writer that issues after the release cannot overwrite a
+word that a stalled unit still waits for. The second adds a sticky
 saturation flag in ``ERROR`` bit 15, set by either lane or by add/subtract
 with its completion and cleared by writing 1 over AXI4-Lite. As for the other
 bits, a set in the same cycle as a clear wins.
@@ -793,3 +809,32 @@ copy, and the ECO is a script on the A0 database. Each change is proved
 equivalent to the patched RTL, and B1 is signed off at the same limits, as the
 variant ``stepping = b1`` of the tile's sign-off configuration with its own
 frozen table.
+
+The B1 changes are tested on the patched RTL with the runs below, besides
+the twelve runs of the bench, which must pass unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+     - expected in B1
+   * - a writer into a source set issues after the last read
+     - dispatcher unit bench and both Murphi models under the B1 rule
+     - the writer issues two cycles after the last-read pulse, and no
+       ownership, data, order or deadlock error
+   * - stream out stalled after its last reads, stream in to the same banks
+       queued behind
+     - ``test=chain``
+     - stream in issues before stream out completes, and every output word
+       still matches the model
+   * - lane 0 chained into a stalled stream out, stream in to the twiddle
+       set queued behind
+     - ``test=chain``
+     - stream in waits for the lane group's completion, and every product
+       uses the old coefficients
+   * - saturation by a lane, by add/subtract, and by neither
+     - ``test=units`` and ``test=regs``
+     - ``ERROR`` bit 15 is set with the saturating command's completion and
+       stays set until a write of 1 clears it, and a set wins over a clear
+       in the same cycle

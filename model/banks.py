@@ -241,12 +241,40 @@ def transform_cycles(points, lanes, twiddle_banks_per_lane, fill):
     return stages * (points // lanes * per_sample + fill)
 
 
+def stride_clashes(bits, folding=fold):
+    """for each stride that is not a power of two, the first pair of a set that lands in one bank"""
+    size = 256 << bits
+    clashes = {}
+    for stride in range(3, size):
+        if stride & (stride - 1) == 0:
+            continue
+        for address in range(size - stride):
+            if folding(address, bits) == folding(address + stride, bits):
+                clashes[stride] = address
+                break
+    return clashes
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model.banks")
     parser.add_argument("--bad-map", action="store_true", help="sweep bank = a mod S, which must fail")
     parser.add_argument("--no-lane-rule", action="store_true", help="sweep lane-group commands that the lane rule rejects")
     parser.add_argument("--fill", type=int, default=20, help="cycles of pipeline fill and issue per stage")
+    parser.add_argument("--any-stride", action="store_true",
+                        help="pair elements at every stride that is not a power of two, which must clash")
     arguments = parser.parse_args(argv)
+
+    if arguments.any_stride:
+        clashed = True
+        for bits in (1, 2, 3):
+            clashes = stride_clashes(bits)
+            examples = ", ".join(f"stride {stride}: {clashes[stride]} and {clashes[stride] + stride}"
+                                 for stride in sorted(clashes)[:3])
+            print(f"{1 << bits} banks: {len(clashes)} strides that are not a power of two clash, first {examples}")
+            if 72 in clashes:
+                print(f"  stride 72: elements {clashes[72]} and {clashes[72] + 72} share bank {fold(clashes[72], bits)}")
+            clashed = clashed and len(clashes) > 0
+        return 1 if clashed else 0
 
     sweep = Sweep(bad_fold if arguments.bad_map else fold, not arguments.no_lane_rule)
     for lanes in (1, 2, 4):

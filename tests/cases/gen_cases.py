@@ -331,7 +331,7 @@ class Scenario:
                                 param2=producer["seed"]), UNIT_CODEGEN
         return command_word(UNIT_LANES, lane.PRODUCT, tag, src_a=producer["src"], dst=dst, length=length), UNIT_LANES
 
-    def chain_addsub(self, op, src_b, dst, producer, wait=0):
+    def chain_addsub(self, op, src_b, dst, producer, wait=0, unused_a=0):
         """add/subtract whose first operand is the producer's result stream"""
         length = producer["length"]
         a, producer_saturated = self.producer_stream(producer)
@@ -340,7 +340,7 @@ class Scenario:
         consumer_tag = self.next_tag()
         producer_tag = self.next_tag()
         word, unit = self.producer_word(producer, producer_tag)
-        self.command(command_word(UNIT_ADDSUB, op, consumer_tag, 0, src_b, dst, length, chain=1, chain_unit=unit),
+        self.command(command_word(UNIT_ADDSUB, op, consumer_tag, unused_a, src_b, dst, length, chain=1, chain_unit=unit),
                      done_event(UNIT_ADDSUB, consumer_tag, saturated))
         if wait:
             self.wait(wait)
@@ -506,6 +506,24 @@ def transforms():
             check_transform(scenario, samples, result, points, inverse)
             scenario.stream_out(result, points, BITREV)
         scenario.barrier()
+    # two transforms stage by stage, each with its own block scaling. The shift is a field of each
+    # stage command and the lanes keep no exponent, so one vector's stages never take the other's.
+    points = 1024
+    stages = len(fft.stages(points))
+    plans = [(random_samples(generator, points, 32767), bank_set(4, 0), bank_set(4, 4), [2] * stages),
+             (random_samples(generator, points, 100), bank_set(4, 8), bank_set(4, 12), [0, 1, 0, 1, 0])]
+    for samples, source, _, _ in plans:
+        scenario.stream_in(source, samples)
+    sequences = [fft.commands(points, False, source, other, shifts) for _, source, other, shifts in plans]
+    for step in range(stages):
+        for sequence in sequences:
+            command = sequence[step]
+            scenario.lane_group(command["op"], command["src_a"], command["dst"], points, CONSTGEO,
+                                command["src_shift"], LINEAR, 0, command["param0"])
+    for (samples, _, _, shifts), sequence in zip(plans, sequences):
+        check_transform(scenario, samples, sequence[-1]["dst"], points, False, shifts)
+        scenario.stream_out(sequence[-1]["dst"], points, BITREV)
+    scenario.barrier()
     # no block scaling on a full-scale input saturates, and the event says so
     samples = random_samples(generator, 64, 32767)
     stages = len(fft.stages(64))
@@ -662,6 +680,18 @@ def chains():
     scenario.stream_out(bank_set(2, 10), 64)
     scenario.barrier()
 
+    # three units in a row: CORDIC fed by add/subtract, which is fed by lane 0 reading CORDIC's destination.
+    # A producer that is itself chained is refused (code 6), so the add/subtract pair behind runs on its own.
+    # The unused first source of add/subtract names banks that no command here touches, so that only this
+    # rule can refuse the first pair.
+    tag = scenario.next_tag()
+    scenario.command(command_word(UNIT_CORDIC, 0, tag, dst=bank_set(2, 0), length=64, chain=1, chain_unit=UNIT_ADDSUB),
+                     error_event(6, tag))
+    scenario.chain_addsub(0, bank_set(2, 2), bank_set(2, 4), {"kind": "product", "src": bank_set(2, 0), "length": 64},
+                          unused_a=bank_set(2, 14))
+    scenario.stream_out(bank_set(2, 4), 64)
+    scenario.barrier()
+
     # lanes as consumers, lane 0 alone
     values = random_samples(generator, 64, 32767)
     scenario.chain_lanes(lane.PRODUCT, bank_set(2, 4), {"kind": "sin", "length": 64, "values": values}, BITREV)
@@ -697,6 +727,16 @@ def chains():
     scenario.lane_group(lane.PRODUCT, bank_set(2, 2), bank_set(2, 12), 64)
     scenario.stream_out(bank_set(2, 12), 64)
     scenario.chain_stream_out({"kind": "addsub", "op": 1, "src": bank_set(4, 8), "src_b": bank_set(2, 0), "length": 64})
+    scenario.barrier()
+    # stream out held back after its last reads, with stream in to the same banks queued behind it
+    for _ in range(3):
+        scenario.stream_out(bank_set(2, 12), 64)
+        scenario.stream_in(bank_set(2, 12), random_samples(generator, 64, 32767))
+    scenario.stream_out(bank_set(2, 12), 64)
+    # lane 0 feeding a stalled stream out, with new coefficients queued behind it
+    scenario.chain_stream_out({"kind": "product", "src": bank_set(2, 0), "length": 64})
+    scenario.stream_in(TWIDDLE_SET, random_samples(generator, 256, 32767))
+    scenario.chain_stream_out({"kind": "product", "src": bank_set(2, 2), "length": 64})
     scenario.barrier()
     scenario.streams(False, False)
 

@@ -74,8 +74,9 @@ It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and
 `mutants`, the flow from synthesis through placement (it fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 an unconnected supply), the equivalence of the placed netlist with the RTL,
-the early sign-off run on the placed DEF, and the floorplan and spare-cell
-checks with their bad inputs.
+the early sign-off run on the placed DEF, the floorplan and spare-cell
+checks with their bad inputs, and the bench runs of the second design review
+(`make review`).
 
 Other targets:
 
@@ -84,8 +85,9 @@ Other targets:
 | `make signoff` | rebuilds everything to GDS and the hand-off views, then runs the whole sign-off and the own checks (outside CI, about 25 minutes) |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC under `build/vdsp_tile/views/` |
 | `make own-checks`, `make own-checks-bad` | the project's own checks, and each on its bad input |
+| `make review` | bench runs of the cases DR-13 to DR-16 of `doc/design_review.rst`, each also on a copy of the RTL with the fault of its case, where it must fail |
 | `make model` | the Murphi models of the dispatcher (needs the `rumur` package) |
-| `python3 -m model.banks`, `python3 -m model.fft` | the bank-conflict sweep and the FFT checks against numpy |
+| `python3 -m model.banks`, `python3 -m model.fft` | the bank-conflict sweep and the FFT checks against numpy; `python3 -m model.banks --any-stride` lists the bank clashes of strides that the command format does not offer, and exits with 1 |
 
 ## Status
 
