@@ -42,88 +42,68 @@ proc clock_arrival {pin scene} {
   return ""
 }
 
-# the SRAMs' own clock branch and its buffer nets, with their arrival at the slow corner
-set candidates {}
-set pending [list $macro_root]
+# The SRAMs get a spine of their own from the crossbar gate's output: one strong buffer for each macro
+# row, fed straight from the gate, and a small buffer beside each clock pin. Twenty long wires on the
+# gate's output net itself slowed the whole crossbar branch by about 35 ps. A buffer between the gate
+# and the rows, or a larger one at each pin, made the SRAM clocks later than the registers.
+set ::clock_tree_built 1
+set gate_output NULL
 foreach iterm [$macro_root getITerms] {
   if {[$iterm isOutputSignal]} {
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
-    set arrival [clock_arrival [$inst getName]/[[$iterm getMTerm] getName] slow]
-    if {$arrival ne ""} {
-      lappend candidates [list $macro_root $arrival [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    }
+    set gate_output $iterm
   }
 }
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm Y] getNet]
-    lassign [$inst getLocation] x y
-    set arrival [clock_arrival [$inst getName]/Y slow]
-    if {$arrival ne ""} {
-      lappend candidates [list $output $arrival [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    }
-    lappend pending $output
-  }
+if {$gate_output eq "NULL"} {
+  error "cts: the SRAM clock net has no driver"
 }
 
-# each SRAM gets a buffer of its own beside its clock pin, fed from the nearby tree net that brings
-# the clock nearest to 60 ps ahead of the registers, for its 50 ps input hold and the read path
-set ::clock_tree_built 1
-set register_mean [mean_clock_arrival clk slow]
-set target [expr {$register_mean - 60.0}]
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set macro_buffers {}
-foreach iterm $macro_pins {
-  set inst [$iterm getInst]
-  set index [llength $macro_buffers]
-  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
-  set net [odb::dbNet_create $block macro_clock_$index]
+proc spine_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  lappend macro_buffers $buffer
-
-  # on the channel side of the macro
-  lassign [$iterm getAvgXY] found px py
-  set box [$inst getBBox]
-  set side [expr {$px < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
-  $buffer setLocation [expr {$px + $side * int(2.5 * $dbu)}] $py
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
-
-  # the ranking guesses 25 ps for the buffer and 0.3 ps for each micron of wire, and the best eight are timed
-  set px [expr {$px / double($dbu)}]
-  set py [expr {$py / double($dbu)}]
-  set ranked {}
-  foreach candidate $candidates {
-    lassign $candidate tree_net arrival bx by
-    set distance [expr {abs($bx - $px) + abs($by - $py)}]
-    lappend ranked [list [expr {abs($arrival + 25.0 - $target) + 0.3 * $distance}] $tree_net]
-  }
-  set input [$buffer findITerm A]
-  set best ""
-  set best_gap 1e9
-  foreach item [lrange [lsort -real -index 0 $ranked] 0 7] {
-    set tree_net [lindex $item 1]
-    $input connect $tree_net
-    estimate_parasitics -placement
-    set gap [expr {abs([clock_arrival [$inst getName]/clk slow] - $target)}]
-    if {$gap < $best_gap} {
-      set best_gap $gap
-      set best $tree_net
-    }
-    $input disconnect
-  }
-  $input connect $best
-
   # repair would otherwise size or remove it
   $buffer setDoNotTouch 1
+  return $net
 }
+
+# rows north and south of the core's centre
+set core [$block getCoreArea]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set rows [dict create]
+foreach iterm $macro_pins {
+  lassign [$iterm getAvgXY] found px py
+  dict lappend rows [expr {$py > $centre_y ? "north" : "south"}] [list $iterm $px $py]
+}
+
+set index 0
+dict for {row pins} $rows {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    set sum_x [expr {$sum_x + [lindex $pin 1]}]
+    set sum_y [expr {$sum_y + [lindex $pin 2]}]
+  }
+  set count [llength $pins]
+  set branch [spine_buffer macro_clock_$row BUFx16f_ASAP7_75t_L [expr {$sum_x / $count}] [expr {$sum_y / $count}] $macro_root]
+
+  # on the channel side of each macro
+  foreach pin $pins {
+    lassign $pin iterm px py
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    set side [expr {$px < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+    set net [spine_buffer macro_clock_buffer_$index BUFx6f_ASAP7_75t_L [expr {$px + $side * int(2.5 * $dbu)}] $py $branch]
+    $iterm connect $net
+    incr index
+  }
+  puts "cts: spine row $row feeds $count SRAMs"
+}
+set register_mean [mean_clock_arrival clk slow]
 detailed_placement
 estimate_parasitics -placement
 foreach iterm $macro_pins {
