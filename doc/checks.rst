@@ -123,8 +123,9 @@ pipeline, and it is left out.
 Results
 -------
 
-The figures below come from ``make signoff`` on a clean checkout at commit
-``3eb1781`` (the layout ``route_e``, checked with its extracted parasitics).
+The figures below come from ``make signoff`` with an empty build folder at
+commit ``662febe`` (the layout ``route_f``, checked with its extracted
+parasitics).
 
 .. list-table::
    :header-rows: 1
@@ -137,13 +138,13 @@ The figures below come from ``make signoff`` on a clean checkout at commit
    * - ``xprop`` (RTL)
      - pass: 0 unknown control outputs
    * - ``slvt_share``
-     - pass: 7.0%
+     - pass: 4.6%
    * - ``utilization``
-     - pass: 57.9%
+     - pass: 57.8%
    * - ``idle_power`` at TT
      - pass: 14.6%
    * - ``idle_power`` at SS, shown only
-     - 19.1%
+     - 18.6%
    * - ``lane_latency`` (RTL)
      - pass: 14 cycles for radix-4 stages and both element products, 12 for
        radix-2 stages
@@ -160,9 +161,11 @@ in shift mode is left to timing.
 
 Idle power read 26.1% on the first routed layout. The crossbar root gate
 brought it to 18.0% in ``route_d``, still over the limit, because the SRAM
-clock pins and their buffers hung on the ungated tree. In ``route_e`` the
-macros take the crossbar gate's clock, and the clock-tree stage hangs each
-macro clock buffer on that gated branch, which brought the figure to 14.6%.
+clock pins and their buffers hung on the ungated tree. Since ``route_e`` the
+macros take the crossbar gate's clock, and the clock-tree stage hangs the
+macro clock buffers on that gated branch, which brought the figure to 14.6%.
+It stayed at 14.6% in ``route_f``, where the buffers hang on a spine of
+their own behind the same gate.
 
 Surviving mutants
 -----------------

@@ -73,11 +73,10 @@ the Specification, section Timing plan. A budget counts from the mean
 clock arrival at the tile's registers and assumes a ``BUFx4_ASAP7_75t_R``
 driver on each input and 5 fF on each output. Each port is registered inside
 the tile behind a port buffer, and the port registers must lie within 5% of
-the period (58.8 ps) of the mean arrival. In ``route_e`` the ``clk`` port
-registers lie within 37.5 ps at the slow corner, 24.3 ps at the typical and
-18.1 ps at the fast one, and the ``lite_clk`` port registers within 1.3 ps.
-The 30 ps of the plan is thus met at the typical and fast corners but not at
-the slow one. The mean register arrival at the slow corner is 265 ps.
+the period (58.8 ps) of the mean arrival. In ``route_f`` the ``clk`` port
+registers lie within 11.5 ps at the slow corner, 6.2 ps at the typical and
+4.6 ps at the fast one, and the ``lite_clk`` port registers within 1.3 ps.
+The mean register arrival at the slow corner is 255 ps.
 The Liberty views give the clock insertion delay, so the SoC's tree can
 balance the tile against its neighbours and the sequencer.
 
@@ -121,13 +120,13 @@ the tile's static drop is signed off from those sites.
 
 The tile's limit is 3% of the supply, counted from the bumps, with each SRAM at
 3 mW. The drop in the package and bumps comes on top and must be budgeted at
-the SoC level. The tile's own worst drop in ``route_e`` is 1.15% (8.08 mV) on
+the SoC level. The tile's own worst drop in ``route_f`` is 1.16% (8.09 mV) on
 VDD and 1.00% (7.01 mV) on VSS.
 
 .. list-table::
    :header-rows: 1
 
-   * - power at the typical corner, ``route_e``
+   * - power at the typical corner, ``route_f``
      - value
    * - whole tile under the sustained workload
      - 119.5 mW
@@ -138,7 +137,7 @@ VDD and 1.00% (7.01 mV) on VSS.
 
 With its clocks running and its queue empty, the tile's standard-cell power
 must not exceed 15% of its figure under that workload, as the modem's idle
-budget assumes. The delivered tile meets this at 14.6% (19.1% at the slow
+budget assumes. The delivered tile meets this at 14.6% (18.6% at the slow
 corner). With the queue empty, the crossbar gate also stops the SRAM clocks,
 so an idle tile clocks only its queue, dispatcher, event queue, register
 block and port registers.
@@ -153,7 +152,7 @@ scan flops have only an inverted output, so a chain can invert its data, and
 the test patterns must be made from the delivered netlist. ``scan_en`` must be
 0 in function. It is also the test enable of every clock gate, so in shift
 every gate passes the clock. The hold margin in shift at the fast corner is
-+10.1 ps in ``route_e``.
++9.9 ps in ``route_f``.
 
 Hand-off views
 --------------

@@ -95,7 +95,7 @@ document, section Clocks, gives the edge on which it rises. Registering
 ``lite_phase`` costs a cycle, which the SoC recovers by driving it one cycle
 ahead. The gate's enable then has a full period less the insertion delay of
 the tree, since the root gate sees the clock ahead of the registers, whose
-mean arrival at the slow corner is 265 ps in ``route_e``. Unregistered, it
+mean arrival at the slow corner is 255 ps in ``route_f``. Unregistered, it
 would have about 340 ps after its 470 ps budget.
 
 Both clocks leave one tree root, so the crossings between them are synchronous
@@ -275,10 +275,10 @@ Units
      - 1,500
      - 655
 
-The estimates add to 46,500 cells at two lanes. For ``route_e`` synthesis
+The estimates add to 46,500 cells at two lanes. For ``route_f`` synthesis
 gave 51,570, of which about 2,100 are port registers and chain links in the
 top level. Taps, hold buffers, port buffers, the clock tree, repair and spare
-cells bring its routed layout to 59,778 placed cells.
+cells bring its routed layout to 59,265 placed cells.
 
 A command names one unit. Code 0 is the lane group, which runs one transform
 stage (or one element or dot product) on all lanes in lockstep, from one
@@ -378,7 +378,7 @@ cycles, which leaves about 10 cycles of the 2,660-cycle limit. Every cycle of
 lane latency costs 5 cycles over five stages, so the lane's remaining spare
 cycle must not be spent either. The bench run ``test=workload`` measures the
 figure (``FIGURE fft1024_cycles``). It read 2,646 cycles in the sign-off run
-of ``route_e``.
+of ``route_f``.
 
 Dispatcher
 ----------
@@ -468,7 +468,7 @@ add/subtract and the code generator between them. The queue, dispatcher,
 event queue and register block sit in the north centre of the band, under the
 north pins. The band alone cannot hold the routed cells at the planned
 density, so the units spread into the channels, and the local density is held
-to about 60%. The routed layout of ``route_e`` has a utilization of 58.4% of
+to about 60%. The routed layout of ``route_f`` has a utilization of 58.3% of
 the core, cells and macros together.
 
 The crossbars are split between bank side and port side. Each bank's read data
@@ -526,51 +526,58 @@ all unit gates and the crossbar gate are closed.
 
 The tree is built from ``BUFx4`` to ``BUFx12`` cells at a skew bound of 25 ps.
 The macros' clock pins are held off their net while it is built, because the
-tree builder would otherwise give them a tree of their own. After the tree,
-each pin is connected through its own buffer beside the pin to the nearby net
-of the ``xbar_clk`` branch that brings the clock closest to 60 ps ahead of the
-registers. The search must stay on that branch, because a buffer hung on the
-ungated tree would keep the macro clocks running at idle. The early clock was
-meant to cover the 50 ps hold of a macro input plus the 8 ps uncertainty.
-It was not reached. After repair in ``route_e`` the macro clocks arrive from
-62.8 ps late to 5.8 ps early against the register mean, with 3 of the 20
-macros early. Hold into the macros is met with buffers instead, 1,238 hold
-buffers in all (636 after the tree, then 566 and 36 in the two hold rounds
-after routing), against the 4,200 that the plan allowed for.
+tree builder would otherwise give them a tree of their own. After the tree
+they get a spine from the output of ``u_gate_xbar``: one ``BUFx16f`` for each
+macro row, placed at the middle of the row's clock pins and fed straight from
+the gate, and one ``BUFx6f`` beside each pin. The spine must stay behind the
+gate, because a clock taken from the ungated tree would keep the macros
+running at idle. It adds only two loads to the gate's output net, so the
+crossbar branch stays balanced against the other branches.
+
+The early macro clock was meant to cover the 50 ps hold of a macro input plus
+the 8 ps uncertainty. The crossbar branch reaches its registers about 100 ps
+after the gate at the slow corner (placement estimate), and any path from the gate to twenty
+macros across the core takes two buffer stages, so 60 ps ahead is out of
+reach behind the gate. After repair in ``route_f`` the macro clocks arrive
+from 1.5 ps late to 15.1 ps early against the register mean. Hold into the
+macros is met with buffers instead, 893 hold buffers in all (counted by name
+in the routed netlist), against the 4,200 that the plan allowed for.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure, ``route_e``
+   * - figure, ``route_f``
      - value
    * - mean register arrival at the slow corner, ``clk``
-     - 265 ps
+     - 255 ps
    * - register skew
-     - 72.4 ps
+     - 36.4 ps
    * - worst clock slew, typical corner
-     - 27.6 ps
+     - 27.5 ps
    * - port registers against the mean arrival, ``clk``
-     - 37.5 ps (SS), 24.3 ps (TT), 18.1 ps (FF)
+     - 11.5 ps (SS), 6.2 ps (TT), 4.6 ps (FF)
    * - port registers against the mean arrival, ``lite_clk``
      - within 1.3 ps
    * - SRAM clocks ahead of the register mean
-     - -62.8 to +5.8 ps
+     - -1.5 to +15.1 ps
    * - hold buffers
-     - 1,238
+     - 893
 
-Port registers were planned within 30 ps of the mean clock arrival, since the
-port budgets count from it. The sign-off bound is 5% of the period (58.8 ps),
-which ``route_e`` meets at every corner. The 30 ps of the plan is met at the
-typical and fast corners but not at the slow one, where the worst register is
-``u_rxbar.gen_reader[6].u_agen.shift_q[1]``.
+Port registers are held within 30 ps of the mean clock arrival, since the
+port budgets count from it. The sign-off bound is 5% of the period (58.8 ps).
+The scan chains' first and last flops count as port registers, and some of
+them lie on the crossbar branch, so that branch must stay balanced. In
+``route_e``, where eighteen macro clock buffers hung directly on the gate's
+output, the branch was about 35 ps late and the worst port register lay
+37.5 ps from the mean at the slow corner.
 
 Scan uses mux-D flops (SDFH) in sixteen chains, stitched by location after a
 first placement. No chain may be more than 10% longer than the shortest. The
 SDFH flop has only an inverted output, so data can be inverted along a chain.
 Spare flops are clocked by ``clk`` and sit on the chains. The built chains
 hold 631 to 632 flops each. The flow inserts no lockup latches, and hold
-repair covers the shift paths (``shift`` hold +10.1 ps at the fast corner in
-``route_e``). ``scan_en`` gets a buffer tree, which the route stage repairs
+repair covers the shift paths (``shift`` hold +9.9 ps at the fast corner in
+``route_f``). ``scan_en`` gets a buffer tree, which the route stage repairs
 for slew with the enable left free, because the functional constraints hold
 it constant.
 
@@ -616,7 +623,7 @@ A path between registers has 1,141 ps after the setup uncertainty, and about
 1,080 ps for logic and wire once the derate and setup are taken. The macro
 read takes 218 ps in the typical view and 240 ps with the derate (an
 estimate), and it ends at the bank-side register beside the macro. With the
-macro clock up to 62.8 ps late in ``route_e``, about 780 ps remain for that
+macro clock at most 1.5 ps late in ``route_f``, about 840 ps remain for that
 short wire.
 
 LVT is the base threshold voltage and RVT may be used where timing allows.
@@ -626,42 +633,42 @@ of the period (59 ps) before the RTL is frozen. It did, at -9.8 ps in
 ``place_a`` and +39.0 ps in ``place_b``. Each timing exception carries a
 written reason, and none is a blanket false path.
 
-The sign-off run of ``route_e`` passed with the extracted parasitics, with no
+The sign-off run of ``route_f`` passed with the extracted parasitics, with no
 negative slack in either mode.
 
 .. list-table::
    :header-rows: 1
 
-   * - worst slack, ``route_e``
+   * - worst slack, ``route_f``
      - mode
      - corner
      - slack
    * - setup
      - ``func``
      - slow
-     - +40.5 ps
+     - +44.4 ps
    * - hold
      - ``func``
      - slow
-     - +26.2 ps
+     - +24.9 ps
    * - hold
      - ``func``
      - typical
-     - +16.1 ps
+     - +14.3 ps
    * - hold
      - ``func``
      - fast
-     - +9.6 ps
+     - +9.9 ps
    * - setup
      - ``shift``
      - slow
-     - +5.42 ns
+     - +5.40 ns
    * - hold
      - ``shift``
      - fast
-     - +10.1 ps
+     - +9.9 ps
 
-SLVT cells are 7.0% of the cells in the routed layout of ``route_e``.
+SLVT cells are 4.6% of the cells in the routed layout of ``route_f``.
 
 Power
 -----
@@ -676,8 +683,8 @@ and the ``idle_power`` check compares them (Own checks document). The root
 gates sit near the tree root so that the ungated trunk stays short. Leakage
 grows quickly with SLVT, which is one more reason to hold it to repair.
 
-In ``route_e`` idle power reads 14.6% of the workload's at the typical
-corner, within the limit, and 19.1% at the slow corner, which is shown only.
+In ``route_f`` idle power reads 14.6% of the workload's at the typical
+corner, within the limit, and 18.6% at the slow corner, which is shown only.
 The first routed layout read 26.1%, and ``route_d`` read 18.0% with the
 crossbar gate, because the SRAM clock pins and their buffers still hung on the
 ungated tree. Clocking the macros from ``xbar_clk`` and hanging their buffers
@@ -686,7 +693,7 @@ on that branch brought the figure to 14.6%.
 .. list-table::
    :header-rows: 1
 
-   * - power at the typical corner, ``route_e``
+   * - power at the typical corner, ``route_f``
      - value
    * - whole tile under the workload
      - 119.5 mW
@@ -736,7 +743,7 @@ lateral drop in M8 and M9, which is most of the budget at this density.
 
 The twenty macros at 3 mW each draw 60 mW, 2.4 W/mm² over the core. The 3%
 limit is 21 mV at 0.7 V, and the mesh is sized against it from the bump
-sites. In ``route_e`` the worst static drop is 1.15% (8.08 mV) on VDD at
+sites. In ``route_f`` the worst static drop is 1.16% (8.09 mV) on VDD at
 ``gen_db[0]``, and 1.00% (7.01 mV) on VSS at ``gen_db[7]``.
 
 Spare cells

@@ -13,35 +13,33 @@ block is hardened flat as one level.
 
 ## Targets and results
 
-Figures of the routed A0 layout `route_e`, built by `make signoff` from commit
-`3eb1781` with an empty build folder (`runs/own_checks_first.rst`), from the
-whole sign-off run and the project's own checks. Figures that rest on the
+Figures of the routed A0 layout `route_f`, built by `make signoff` from commit
+`662febe` with an empty build folder (`runs/route_f.rst`), from the whole
+sign-off run and the project's own checks. Figures that rest on the
 typical-only SRAM model are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, slow corner (SS 0.63 V 100 C) | 1,176 ps | setup slack +40.5 ps; hold +9.6 ps (fast) | sign-off `slack` |
-| shift mode | 10 ns | setup +5.42 ns, hold +10.1 ps (fast) | sign-off `slack` |
+| core clock, slow corner (SS 0.63 V 100 C) | 1,176 ps | setup slack +44.4 ps; hold +9.9 ps (fast) | sign-off `slack` |
+| shift mode | 10 ns | setup +5.40 ns, hold +9.9 ps (fast) | sign-off `slack` |
 | 1,024-point FFT at two lanes | at most 2,660 cycles | 2,646 cycles | bench `test=workload` |
 | lane latency | at most 15 cycles | 14 cycles | `make check-latency` |
-| cells | about 50,000 (at most 100,000) | 51,570 synthesized, 59,778 placed | sign-off `size`, `placement` |
-| outline | 3:2 at 53% start | die 208.44 x 140.40 um, core 204.12 x 136.08 um, 58.4% routed | sign-off `placement` |
-| static IR drop, SRAMs at 3 mW | at most 3% | 1.15% VDD, 1.00% VSS, from the bump sites | sign-off `ir` |
-| SLVT share | at most 25% of cells | 7.0% | `make check-vt` |
+| cells | about 50,000 (at most 100,000) | 51,570 synthesized, 59,265 placed | sign-off `size`, `placement` |
+| outline | 3:2 at 53% start | die 208.44 x 140.40 um, core 204.12 x 136.08 um, 58.3% routed | sign-off `placement` |
+| static IR drop, SRAMs at 3 mW | at most 3% | 1.16% VDD, 1.00% VSS, from the bump sites | sign-off `ir` |
+| SLVT share | at most 25% of cells | 4.6% | `make check-vt` |
 | idle standard-cell power | at most 15% of workload | 14.6% at TT | `make check-power` |
-| spare cells | at least 2%, a group within 25 um | 2.56%, 22.4 um | `scripts/check_spares.py` |
+| spare cells | at least 2%, a group within 25 um | 2.57%, 22.4 um | `scripts/check_spares.py` |
 | scan | 16 chains within 10% | 631 to 632 flops, all shift | `make check-scan` |
-| port registers | 5% of the period (sign-off), 30 ps (plan) | 37.5 ps at SS, 24.3 ps at TT, 18.1 ps at FF | sign-off `clocks` |
+| port registers | 5% of the period (sign-off), 30 ps (plan) | 11.5 ps at SS, 6.2 ps at TT, 4.6 ps at FF | sign-off `clocks` |
 | power (workload, TT) | | 119.5 mW, 108.1 mW of it SRAM (estimate) | sign-off `power` |
 | coverage, mutants | 90%, 85% and 70% | 99.5% lines, 99.3% branches; 30 of 30, 17 of 20 | sign-off `coverage`, `mutants` |
 
 The whole sign-off run gave SIGNOFF PASS, and every own check passed, so the
-A0 layout is signed off at these targets. Two figures of the plan are not
-reached and are not limits of the specification: the port registers lie
-37.5 ps from the mean clock arrival at the slow corner against the plan's
-30 ps, and the SRAM clocks arrive up to 62.8 ps after the registers instead of
-60 ps before them, with hold into the macros met by buffers. The B1 metal
-respin is not started.
+A0 layout is signed off at these targets. One figure of the plan is not
+reached and is not a limit of the specification: the SRAM clocks arrive from
+1.5 ps after to 15.1 ps before the register mean, not 60 ps before it, and
+hold into the macros is met with buffers. The B1 metal respin is not started.
 
 ## Layout of the repository
 
@@ -102,6 +100,5 @@ Open items:
   flag) is not built; synthesis removes the dispatcher's registered last-read
   pulses, which A0 reads only in an assertion, so the B1 patch must take them
   from spare flops;
-- the port registers lie 37.5 ps from the mean arrival at the slow corner
-  against the plan's 30 ps;
-- the SRAM clocks arrive after the registers rather than 60 ps before them.
+- the SRAM clocks arrive at most 15.1 ps before the register mean rather
+  than 60 ps before it.
