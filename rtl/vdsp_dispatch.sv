@@ -275,6 +275,8 @@ module vdsp_dispatch
   logic             tw_write_q;
   logic [5:0][7:0]  tag_q;
   logic [5:0]       done_q;
+  // kept although A0 reads it only in an assertion, so that the B1 source release is a rewire of spare gates
+  (* keep *)
   logic [5:0]       last_read_q;
   logic [5:0]       source_release;
   logic             issue_valid_q;
