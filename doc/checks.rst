@@ -124,7 +124,7 @@ Results
 -------
 
 The figures below come from ``make signoff`` with an empty build folder at
-commit ``662febe`` (the layout ``route_f``, checked with its extracted
+commit ``ee0713c`` (the layout ``route_g``, checked with its extracted
 parasitics).
 
 .. list-table::
@@ -133,18 +133,18 @@ parasitics).
    * - check
      - result
    * - ``scan_shift``
-     - pass: 16 chains of 631 to 632 flops (spread 0.2%), each shifts after
+     - pass: 16 chains of 632 to 633 flops (spread 0.2%), each shifts after
        exactly its length
    * - ``xprop`` (RTL)
      - pass: 0 unknown control outputs
    * - ``slvt_share``
-     - pass: 4.6%
+     - pass: 4.9%
    * - ``utilization``
-     - pass: 57.8%
+     - pass: 57.7%
    * - ``idle_power`` at TT
-     - pass: 14.6%
+     - pass: 14.3%
    * - ``idle_power`` at SS, shown only
-     - 18.6%
+     - 18.1%
    * - ``lane_latency`` (RTL)
      - pass: 14 cycles for radix-4 stages and both element products, 12 for
        radix-2 stages
@@ -165,7 +165,7 @@ clock pins and their buffers hung on the ungated tree. Since ``route_e`` the
 macros take the crossbar gate's clock, and the clock-tree stage hangs the
 macro clock buffers on that gated branch, which brought the figure to 14.6%.
 It stayed at 14.6% in ``route_f``, where the buffers hang on a spine of
-their own behind the same gate.
+their own behind the same gate, and reads 14.3% in ``route_g``.
 
 Surviving mutants
 -----------------

@@ -79,7 +79,10 @@ The ``last_read`` pulse of a unit comes from the read crossbar. It is
 registered, one cycle long, and raised in the cycle after every reader of the
 unit has issued its last bank read. A0 registers it in the dispatcher
 (``last_read_q``), where only an assertion reads it. It is the source release
-of the B1 stepping. The dispatcher keeps a
+of the B1 stepping, so ``last_read_q`` carries a keep attribute. Without it
+synthesis removes the register and, behind it, the crossbar's last-read logic
+(26 flops and about 50 gates), which B1 could not rebuild from 30 spare
+gates. The dispatcher keeps a
 registered release pulse per unit for each of the two kinds. The unit cores
 have ``last_read`` and ``y_last`` outputs of their own, which the top leaves
 unconnected.

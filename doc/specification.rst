@@ -95,7 +95,7 @@ document, section Clocks, gives the edge on which it rises. Registering
 ``lite_phase`` costs a cycle, which the SoC recovers by driving it one cycle
 ahead. The gate's enable then has a full period less the insertion delay of
 the tree, since the root gate sees the clock ahead of the registers, whose
-mean arrival at the slow corner is 255 ps in ``route_f``. Unregistered, it
+mean arrival at the slow corner is 260 ps in ``route_g``. Unregistered, it
 would have about 340 ps after its 470 ps budget.
 
 Both clocks leave one tree root, so the crossings between them are synchronous
@@ -275,10 +275,10 @@ Units
      - 1,500
      - 655
 
-The estimates add to 46,500 cells at two lanes. For ``route_f`` synthesis
-gave 51,570, of which about 2,100 are port registers and chain links in the
+The estimates add to 46,500 cells at two lanes. For ``route_g`` synthesis
+gave 51,291, of which about 2,100 are port registers and chain links in the
 top level. Taps, hold buffers, port buffers, the clock tree, repair and spare
-cells bring its routed layout to 59,265 placed cells.
+cells bring its routed layout to 58,764 placed cells.
 
 A command names one unit. Code 0 is the lane group, which runs one transform
 stage (or one element or dot product) on all lanes in lockstep, from one
@@ -378,7 +378,7 @@ cycles, which leaves about 10 cycles of the 2,660-cycle limit. Every cycle of
 lane latency costs 5 cycles over five stages, so the lane's remaining spare
 cycle must not be spent either. The bench run ``test=workload`` measures the
 figure (``FIGURE fft1024_cycles``). It read 2,646 cycles in the sign-off run
-of ``route_f``.
+of ``route_g``.
 
 Dispatcher
 ----------
@@ -468,7 +468,7 @@ add/subtract and the code generator between them. The queue, dispatcher,
 event queue and register block sit in the north centre of the band, under the
 north pins. The band alone cannot hold the routed cells at the planned
 density, so the units spread into the channels, and the local density is held
-to about 60%. The routed layout of ``route_f`` has a utilization of 58.3% of
+to about 60%. The routed layout of ``route_g`` has a utilization of 58.2% of
 the core, cells and macros together.
 
 The crossbars are split between bank side and port side. Each bank's read data
@@ -538,30 +538,30 @@ The early macro clock was meant to cover the 50 ps hold of a macro input plus
 the 8 ps uncertainty. The crossbar branch reaches its registers about 100 ps
 after the gate at the slow corner (placement estimate), and any path from the gate to twenty
 macros across the core takes two buffer stages, so 60 ps ahead is out of
-reach behind the gate. After repair in ``route_f`` the macro clocks arrive
-from 1.5 ps late to 15.1 ps early against the register mean. Hold into the
-macros is met with buffers instead, 893 hold buffers in all (counted by name
+reach behind the gate. After repair in ``route_g`` the macro clocks arrive
+from 5.1 ps late to 13.8 ps early against the register mean. Hold into the
+macros is met with buffers instead, 1,130 hold buffers in all (counted by name
 in the routed netlist), against the 4,200 that the plan allowed for.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure, ``route_f``
+   * - figure, ``route_g``
      - value
    * - mean register arrival at the slow corner, ``clk``
-     - 255 ps
+     - 260 ps
    * - register skew
-     - 36.4 ps
+     - 33.9 ps
    * - worst clock slew, typical corner
-     - 27.5 ps
+     - 31.0 ps
    * - port registers against the mean arrival, ``clk``
-     - 11.5 ps (SS), 6.2 ps (TT), 4.6 ps (FF)
+     - 13.0 ps (SS), 8.0 ps (TT), 6.4 ps (FF)
    * - port registers against the mean arrival, ``lite_clk``
-     - within 1.3 ps
+     - within 3.0 ps
    * - SRAM clocks ahead of the register mean
-     - -1.5 to +15.1 ps
+     - -5.1 to +13.8 ps
    * - hold buffers
-     - 893
+     - 1,130
 
 Port registers are held within 30 ps of the mean clock arrival, since the
 port budgets count from it. The sign-off bound is 5% of the period (58.8 ps).
@@ -575,9 +575,9 @@ Scan uses mux-D flops (SDFH) in sixteen chains, stitched by location after a
 first placement. No chain may be more than 10% longer than the shortest. The
 SDFH flop has only an inverted output, so data can be inverted along a chain.
 Spare flops are clocked by ``clk`` and sit on the chains. The built chains
-hold 631 to 632 flops each. The flow inserts no lockup latches, and hold
-repair covers the shift paths (``shift`` hold +9.9 ps at the fast corner in
-``route_f``). ``scan_en`` gets a buffer tree, which the route stage repairs
+hold 632 to 633 flops each. The flow inserts no lockup latches, and hold
+repair covers the shift paths (``shift`` hold +9.6 ps at the fast corner in
+``route_g``). ``scan_en`` gets a buffer tree, which the route stage repairs
 for slew with the enable left free, because the functional constraints hold
 it constant.
 
@@ -623,7 +623,7 @@ A path between registers has 1,141 ps after the setup uncertainty, and about
 1,080 ps for logic and wire once the derate and setup are taken. The macro
 read takes 218 ps in the typical view and 240 ps with the derate (an
 estimate), and it ends at the bank-side register beside the macro. With the
-macro clock at most 1.5 ps late in ``route_f``, about 840 ps remain for that
+macro clock at most 5.1 ps late in ``route_g``, about 840 ps remain for that
 short wire.
 
 LVT is the base threshold voltage and RVT may be used where timing allows.
@@ -633,42 +633,42 @@ of the period (59 ps) before the RTL is frozen. It did, at -9.8 ps in
 ``place_a`` and +39.0 ps in ``place_b``. Each timing exception carries a
 written reason, and none is a blanket false path.
 
-The sign-off run of ``route_f`` passed with the extracted parasitics, with no
+The sign-off run of ``route_g`` passed with the extracted parasitics, with no
 negative slack in either mode.
 
 .. list-table::
    :header-rows: 1
 
-   * - worst slack, ``route_f``
+   * - worst slack, ``route_g``
      - mode
      - corner
      - slack
    * - setup
      - ``func``
      - slow
-     - +44.4 ps
+     - +80.2 ps
    * - hold
      - ``func``
      - slow
-     - +24.9 ps
+     - +19.3 ps
    * - hold
      - ``func``
      - typical
-     - +14.3 ps
+     - +14.2 ps
    * - hold
      - ``func``
      - fast
-     - +9.9 ps
+     - +9.6 ps
    * - setup
      - ``shift``
      - slow
-     - +5.40 ns
+     - +5.45 ns
    * - hold
      - ``shift``
      - fast
-     - +9.9 ps
+     - +9.6 ps
 
-SLVT cells are 4.6% of the cells in the routed layout of ``route_f``.
+SLVT cells are 4.9% of the cells in the routed layout of ``route_g``.
 
 Power
 -----
@@ -683,24 +683,24 @@ and the ``idle_power`` check compares them (Own checks document). The root
 gates sit near the tree root so that the ungated trunk stays short. Leakage
 grows quickly with SLVT, which is one more reason to hold it to repair.
 
-In ``route_f`` idle power reads 14.6% of the workload's at the typical
-corner, within the limit, and 18.6% at the slow corner, which is shown only.
+In ``route_g`` idle power reads 14.3% of the workload's at the typical
+corner, within the limit, and 18.1% at the slow corner, which is shown only.
 The first routed layout read 26.1%, and ``route_d`` read 18.0% with the
 crossbar gate, because the SRAM clock pins and their buffers still hung on the
 ungated tree. Clocking the macros from ``xbar_clk`` and hanging their buffers
-on that branch brought the figure to 14.6%.
+on that branch brought the figure to 14.6% in ``route_e``.
 
 .. list-table::
    :header-rows: 1
 
-   * - power at the typical corner, ``route_f``
+   * - power at the typical corner, ``route_g``
      - value
    * - whole tile under the workload
-     - 119.5 mW
+     - 119.4 mW
    * - SRAMs under the workload (estimate, typical-only model)
      - 108.1 mW
    * - standard cells idle, against the workload
-     - 14.6% (15% allowed)
+     - 14.3% (15% allowed)
 
 The power mesh is on M8 and M9 over the M1 and M2 rails. M8 runs parallel
 to the rails and crosses none of them, so thin M5 straps cross the rails and
@@ -743,8 +743,8 @@ lateral drop in M8 and M9, which is most of the budget at this density.
 
 The twenty macros at 3 mW each draw 60 mW, 2.4 W/mm² over the core. The 3%
 limit is 21 mV at 0.7 V, and the mesh is sized against it from the bump
-sites. In ``route_f`` the worst static drop is 1.16% (8.09 mV) on VDD at
-``gen_db[0]``, and 1.00% (7.01 mV) on VSS at ``gen_db[7]``.
+sites. In ``route_g`` the worst static drop is 1.06% (7.41 mV) on VDD at
+``gen_db[0]``, and 1.07% (7.52 mV) on VSS at ``gen_db[7]``.
 
 Spare cells
 -----------
@@ -784,7 +784,8 @@ is a few gates.
      - use in A0
      - use in B1
    * - each unit's registered last-read pulse, from the read crossbar
-     - registered in the dispatcher, read only by an assertion
+     - registered in the dispatcher (``last_read_q``, kept by an attribute),
+       read only by an assertion
      - source release
    * - the dispatcher's registered source-release pulse per unit
      - kept, unused for release

@@ -13,32 +13,32 @@ block is hardened flat as one level.
 
 ## Targets and results
 
-Figures of the routed A0 layout `route_f`, built by `make signoff` from commit
-`662febe` with an empty build folder (`runs/route_f.rst`), from the whole
+Figures of the routed A0 layout `route_g`, built by `make signoff` from commit
+`ee0713c` with an empty build folder (`runs/route_g.rst`), from the whole
 sign-off run and the project's own checks. Figures that rest on the
 typical-only SRAM model are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, slow corner (SS 0.63 V 100 C) | 1,176 ps | setup slack +44.4 ps; hold +9.9 ps (fast) | sign-off `slack` |
-| shift mode | 10 ns | setup +5.40 ns, hold +9.9 ps (fast) | sign-off `slack` |
+| core clock, slow corner (SS 0.63 V 100 C) | 1,176 ps | setup slack +80.2 ps; hold +9.6 ps (fast) | sign-off `slack` |
+| shift mode | 10 ns | setup +5.45 ns, hold +9.6 ps (fast) | sign-off `slack` |
 | 1,024-point FFT at two lanes | at most 2,660 cycles | 2,646 cycles | bench `test=workload` |
 | lane latency | at most 15 cycles | 14 cycles | `make check-latency` |
-| cells | about 50,000 (at most 100,000) | 51,570 synthesized, 59,265 placed | sign-off `size`, `placement` |
-| outline | 3:2 at 53% start | die 208.44 x 140.40 um, core 204.12 x 136.08 um, 58.3% routed | sign-off `placement` |
-| static IR drop, SRAMs at 3 mW | at most 3% | 1.16% VDD, 1.00% VSS, from the bump sites | sign-off `ir` |
-| SLVT share | at most 25% of cells | 4.6% | `make check-vt` |
-| idle standard-cell power | at most 15% of workload | 14.6% at TT | `make check-power` |
-| spare cells | at least 2%, a group within 25 um | 2.57%, 22.4 um | `scripts/check_spares.py` |
-| scan | 16 chains within 10% | 631 to 632 flops, all shift | `make check-scan` |
-| port registers | 5% of the period (sign-off), 30 ps (plan) | 11.5 ps at SS, 6.2 ps at TT, 4.6 ps at FF | sign-off `clocks` |
-| power (workload, TT) | | 119.5 mW, 108.1 mW of it SRAM (estimate) | sign-off `power` |
+| cells | about 50,000 (at most 100,000) | 51,291 synthesized, 58,764 placed | sign-off `size`, `placement` |
+| outline | 3:2 at 53% start | die 208.44 x 140.40 um, core 204.12 x 136.08 um, 58.2% routed | sign-off `placement` |
+| static IR drop, SRAMs at 3 mW | at most 3% | 1.06% VDD, 1.07% VSS, from the bump sites | sign-off `ir` |
+| SLVT share | at most 25% of cells | 4.9% | `make check-vt` |
+| idle standard-cell power | at most 15% of workload | 14.3% at TT | `make check-power` |
+| spare cells | at least 2%, a group within 25 um | 2.58%, 22.4 um | `scripts/check_spares.py` |
+| scan | 16 chains within 10% | 632 to 633 flops, all shift | `make check-scan` |
+| port registers | 5% of the period (sign-off), 30 ps (plan) | 13.0 ps at SS, 8.0 ps at TT, 6.4 ps at FF | sign-off `clocks` |
+| power (workload, TT) | | 119.4 mW, 108.1 mW of it SRAM (estimate) | sign-off `power` |
 | coverage, mutants | 90%, 85% and 70% | 99.5% lines, 99.3% branches; 30 of 30, 17 of 20 | sign-off `coverage`, `mutants` |
 
 The whole sign-off run gave SIGNOFF PASS, and every own check passed, so the
 A0 layout is signed off at these targets. One figure of the plan is not
 reached and is not a limit of the specification: the SRAM clocks arrive from
-1.5 ps after to 15.1 ps before the register mean, not 60 ps before it, and
+5.1 ps after to 13.8 ps before the register mean, not 60 ps before it, and
 hold into the macros is met with buffers. The B1 metal respin is not started.
 
 ## Layout of the repository
@@ -89,16 +89,17 @@ Other targets:
 
 ## Status
 
-The RTL is frozen at commit `38e35e6` ("Clock the SRAMs from the crossbar
-gate"). A later RTL change needs a reason from a report, a review or a failing
-test, named in its commit. The frozen floorplan has a die of 208.44 x
+The RTL is frozen at commit `ee0713c` ("Keep the dispatcher's last-read
+registers through synthesis"), which added only a keep attribute to the
+freeze of `38e35e6`. A later RTL change needs a reason from a report, a review
+or a failing test, named in its commit. The frozen floorplan has a die of 208.44 x
 140.40 um (29,265 um2) and a core of 204.12 x 136.08 um (27,777 um2).
 
 Open items:
 
 - the B1 stepping (dispatcher source release at last read, sticky saturation
-  flag) is not built; synthesis removes the dispatcher's registered last-read
-  pulses, which A0 reads only in an assertion, so the B1 patch must take them
-  from spare flops;
-- the SRAM clocks arrive at most 15.1 ps before the register mean rather
+  flag) is not built. Its hooks are in the A0 netlist: the dispatcher's
+  last-read registers carry a keep attribute, since A0 reads them only in an
+  assertion;
+- the SRAM clocks arrive at most 13.8 ps before the register mean rather
   than 60 ps before it.
