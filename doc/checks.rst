@@ -149,9 +149,10 @@ parasitics).
      - pass: 14 cycles for radix-4 stages and both element products, 12 for
        radix-2 stages
 
-Every bad input failed its check with exit 1: a cut chain (chain 7 of 315
-flops, 316 flops on no chain), 20 unknown control outputs, 50% SLVT, idle
-power with the unit gates held open, and 16 cycles of lane latency.
+On the netlist and DEF of ``route_g`` every bad input failed its check with
+exit 1: a cut chain (chain 7 stops after 316 flops, 317 flops on no chain),
+20 unknown control outputs, 50% SLVT, idle power with the unit gates held
+open (34.4%), and 16 cycles of lane latency.
 
 The first runs found two faults, recorded in the run record of the first own
 checks. No chain shifted, because synthesis ties the test enable of the clock

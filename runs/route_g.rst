@@ -21,8 +21,12 @@ which compares the main figures with ``runs/signoff.csv``::
 
 Synthesis placed the logic differently, and the slow-corner setup slack grew
 by 36 ps. A whole run with ``--record`` wrote the new figures, and a plain
-whole run then passed every check (figures below from the first run, which
-the later ones repeated).
+whole run then passed every check::
+
+  PASS  record       15 of 15 items passed, 0 s
+  SIGNOFF PASS vdsp_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures below come from the first run, and the later two repeated them.
 
 .. list-table::
    :header-rows: 1
