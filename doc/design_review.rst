@@ -70,9 +70,15 @@ here.
      - Angles that are multiples of π/2 are decoded, and the multiply by ±1
        or ±j becomes a swap and negate.
      - ``python3 -m model.fft`` (the model's lookup of all four decoded
-       angles) and ``test=fft`` (exponents 0 and N/4). The FFT stage sequence
-       reaches only the decoded exponents 0 and N/4, so N/2 and 3N/4 are
-       checked on the model's lookup and not in the bench.
+       angles) and ``test=fft`` (exponents 0 and N/4). No accepted command
+       reaches the decoded exponents N/2 and 3N/4. A stage's butterfly index
+       stays below N/4 and its output number below 4 (N/2 and 2 at radix 2),
+       and ``param0[11:8]`` only clears low bits of the index, so the exponent
+       stays below 3N/4 and is a multiple of N/4 only at 0 and N/4.
+       Element and dot products bypass the decode. N/2 and 3N/4 share every
+       gate of the decode with 0 and N/4, so no decode gate is left without
+       a function, and those two angles are checked on the model's lookup
+       alone.
      - met
    * - DR-6
      - Root gates enabled from registers that reset to 0 give gated units no
