@@ -14,6 +14,7 @@ all: place
 
 include tools/tools.mk
 -include mk/model.mk
+include mk/b1.mk
 
 synth: $(BUILD_DIR)/synth/vdsp_tile.v
 

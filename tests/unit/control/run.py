@@ -15,16 +15,16 @@ RTL = ["vdsp_pkg.sv", "vdsp_cmdq.sv", "vdsp_dispatch.sv", "vdsp_evtq.sv"]
 VERILATOR = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "4"]
 
 
-def build(folder):
-    sources = [str(ROOT / "rtl" / name) for name in RTL]
+def build(folder, rtl):
+    sources = [str(rtl / name) for name in RTL]
     sources.append(str(ROOT / "tests/unit/control/tb_control.sv"))
     command = VERILATOR + ["--top-module", "tb_control", "--Mdir", str(folder / "obj"), "-o", "tb_control"]
     subprocess.run(command + sources, check=True, stdout=subprocess.DEVNULL)
     return folder / "obj" / "tb_control"
 
 
-def register_bench(folder):
-    sources = [str(ROOT / "rtl/vdsp_regs.sv"), str(ROOT / "tests/unit/control/tb_regs.sv")]
+def register_bench(folder, rtl):
+    sources = [str(rtl / "vdsp_regs.sv"), str(ROOT / "tests/unit/control/tb_regs.sv")]
     command = VERILATOR + ["--top-module", "tb_regs", "--Mdir", str(folder / "regs"), "-o", "tb_regs"]
     subprocess.run(command + sources, check=True, stdout=subprocess.DEVNULL)
     result = subprocess.run([str(folder / "regs/tb_regs")], capture_output=True, text=True)
@@ -196,6 +196,73 @@ def directed():
     return cases
 
 
+def use_b1_rule():
+    """B1 stepping of the model: a unit's source banks are released on its last-read pulse, and a
+    saturating completion of the lanes or add/subtract sets ERROR bit 15"""
+    step = m.Control.step
+
+    def step_b1(self, inputs, rst_q_next=True):
+        running = self.rst_q
+        last_read = self.last_read_q
+        out = step(self, inputs, rst_q_next)
+        if running:
+            for unit in range(m.UNITS):
+                if last_read >> unit & 1:
+                    self.source[unit] = 0
+            if inputs.unit_done & inputs.unit_sat & (1 << m.UNIT_LANES | 1 << m.UNIT_ADDSUB):
+                self.error |= 1 << 15
+        return out
+    m.Control.step = step_b1
+
+
+# directed cases of the B1 rule
+def directed_b1():
+    cases = {}
+
+    # a writer into a source set issues two cycles after the last-read pulse, which the stub units give a
+    # cycle before completion
+    offers = [(0, cmd(m.UNIT_CORDIC, 1, src_a=bank_set(0, 0), dst=bank_set(0, 2), param1=20)),
+              (0, cmd(m.UNIT_SIN, 2, dst=bank_set(0, 0)))]
+    events, issues = events_of(offers, 60)
+    last_read = issues[0][0] + 19
+    assert issues[1] == (last_read + 3, 2), (issues, last_read)
+    cases["b1_writer_after_last_read"] = (offers, 60, (), {}, ())
+
+    # the lane group's source set is free at its last read, its twiddle set only at completion
+    lanes_product = dict(op=2, length=64, param1=20)
+    offers = [(0, cmd(m.UNIT_LANES, 1, src_a=bank_set(0, 0), dst=bank_set(0, 2), **lanes_product)),
+              (0, cmd(m.UNIT_SIN, 2, dst=bank_set(0, 0)))]
+    events, issues = events_of(offers, 60)
+    assert issues[1] == (issues[0][0] + 19 + 3, 2), issues
+    cases["b1_lanes_source"] = (offers, 60, (), {}, ())
+    offers = [(0, cmd(m.UNIT_LANES, 1, src_a=bank_set(0, 0), dst=bank_set(0, 2), **lanes_product)),
+              (0, cmd(m.UNIT_SIN, 2, dst=bank_set(m.SET_TW, 0)))]
+    events, issues = events_of(offers, 60)
+    assert issues[1] == (issues[0][0] + 20 + 3, 2), issues
+    cases["b1_twiddle_at_completion"] = (offers, 60, (), {}, ())
+
+    # sticky saturation: set by add/subtract and the lanes, not by CORDIC, a set wins over a clear
+    saturating = 0x100 | 10
+    offers = [(0, cmd(m.UNIT_CORDIC, 1, src_a=bank_set(0, 0), dst=bank_set(0, 2), param1=saturating))]
+    _, _, _, last = m.run(offers, 40)
+    assert last.error_bits == 0, hex(last.error_bits)
+    cases["b1_not_by_cordic"] = (offers, 40, (), {}, ())
+    offers = [(0, cmd(m.UNIT_ADDSUB, 1, src_a=bank_set(0, 0), src_b=bank_set(0, 2), dst=bank_set(0, 4), param1=saturating))]
+    _, issues = events_of(offers, 40)
+    done = issues[0][0] + 10
+    clear_cases = (("b1_set_wins", done, 0x8000, 0x8000), ("b1_clear_after", done + 1, 0x8000, 0),
+                   ("b1_clear_before", done - 1, 0x8000, 0x8000), ("b1_clear_other_bits", done + 1, 0x7FFF, 0x8000))
+    for name, clear, mask, want in clear_cases:
+        _, _, _, last = m.run(offers, 40, clears={clear: mask})
+        assert last.error_bits == want, (name, hex(last.error_bits))
+        cases[name] = (offers, 40, (), {clear: mask}, ())
+    offers = [(0, cmd(m.UNIT_LANES, 1, src_a=bank_set(0, 0), dst=bank_set(0, 2), op=2, length=64, param1=saturating))]
+    _, _, _, last = m.run(offers, 40)
+    assert last.error_bits == 0x8000, hex(last.error_bits)
+    cases["b1_by_lanes"] = (offers, 40, (), {}, ())
+    return cases
+
+
 def random_command(rng, tag):
     sizes = [0, 0, 1, 1, 2, 3]
     c = Command(
@@ -277,11 +344,18 @@ def main():
     parser.add_argument("--seeds", type=int, default=200)
     parser.add_argument("--break-model", action="store_true",
                         help="release a cycle early in the model, to see the comparison fail")
+    parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="folder of the RTL under test")
+    parser.add_argument("--stepping", choices=("a0", "b1"), default="a0", help="release rule and ERROR bits of the model")
     args = parser.parse_args()
     folder = pathlib.Path(args.build)
     folder.mkdir(parents=True, exist_ok=True)
+    rtl = pathlib.Path(args.rtl).resolve()
 
+    if args.stepping == "b1":
+        use_b1_rule()
     cases = directed()
+    if args.stepping == "b1":
+        cases.update(directed_b1())
     if args.break_model:
         decide = m.Control.decide
 
@@ -296,7 +370,12 @@ def main():
             return result
         m.Control.decide = early
 
-    binary = build(folder)
+    # a bench that cannot be built proves nothing either way
+    try:
+        binary = build(folder, rtl)
+    except (subprocess.CalledProcessError, OSError) as reason:
+        print(f"cannot build the bench: {reason}")
+        return 2
     failures = 0
     for name, case in cases.items():
         failures += not compare(binary, folder, name, *case)
@@ -305,7 +384,7 @@ def main():
         failures += not compare(binary, folder, f"random{seed}", *random_case(rng))
     total = len(cases) + args.seeds
     print(f"{total - failures} of {total} cases match")
-    failures += not register_bench(folder)
+    failures += not register_bench(folder, rtl)
     return 1 if failures else 0
 
 

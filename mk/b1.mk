@@ -1,0 +1,82 @@
+# B1 stepping: the RTL patch on a copy of the sources, and the benches with the B1 cases on it
+
+B1_DIR := build/b1
+B1_PATCH := eco/b1_rtl.patch
+B1_BENCH_FILES := tb/vdsp_tile_tb.sv tests/models/fakeram7_256x32.sv tests/models/ICGx2_ASAP7_75t_L.sv
+
+.PHONY: b1-rtl b1-bench b1-a0-bench b1-fault-bench
+
+# a copy of the sources in $(1), with the patch $(2) applied when one is given
+define b1_copy
+	rm -rf $(1) && mkdir -p $(1)/tests
+	cp -r rtl tb $(1)/
+	cp -r tests/models tests/cases $(1)/tests/
+	$(if $(2),patch -s -p1 -d $(1) < $(2))
+endef
+
+b1_simulator = $(subst {files},$(abspath $(1))/files.f,$(subst {top},vdsp_tile_tb,$(RTL_SIM)))
+
+# every run of the list on the copy in $(1) with the B1 cases, ending with the status $(2). A run fails
+# when it ends with BENCH FAIL and exit 1; a run that ends any other way proves nothing and gives status 2.
+define b1_runs
+	sed -e '/^#/d' -e '/^$$/d' -e 's|^|$(abspath $(1))/|' $(1)/rtl/files.f > $(1)/files.f
+	for file in $(B1_BENCH_FILES); do echo $(abspath $(1))/$$file; done >> $(1)/files.f
+	rm -rf $(1)/runs && mkdir -p $(1)/runs
+	cd $(1) && status=0; \
+	while read -r run; do \
+	  log=runs/$$(echo $$run | tr -d + | tr ' =' '__').log; \
+	  $(call b1_simulator,$(1)) $$run +stepping=b1 < /dev/null > $$log 2>&1; code=$$?; \
+	  if [ $$code -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -qiE "^(%error|error|\[error\])" $$log; then \
+	    result=PASS; \
+	  elif [ $$code -eq 1 ] && grep -qx "BENCH FAIL" $$log; then \
+	    result=FAIL; [ $$status -eq 2 ] || status=1; \
+	  else \
+	    result="did not run, exit $$code"; status=2; \
+	  fi; \
+	  echo "B1 bench $$run: $$result"; grep "^B1 case" $$log | sed 's/^/  /'; \
+	done < $(CURDIR)/tb/runs.txt; \
+	test $$status -eq $(2)
+endef
+
+# the dispatcher unit bench under the B1 rule on the copy in $(1), built and logged as $(2), ending with the status $(3)
+define b1_control
+	mkdir -p $(B1_DIR)/control
+	python3 tests/unit/control/run.py --stepping b1 --rtl $(1)/rtl --build $(B1_DIR)/control/$(2) \
+	  > $(B1_DIR)/control/$(2).log 2>&1; status=$$?; \
+	grep "cases match\|differs\|cannot" $(B1_DIR)/control/$(2).log | tail -4; \
+	test $$status -eq $(3)
+endef
+
+b1-rtl:
+	$(call b1_copy,$(B1_DIR)/src,$(B1_PATCH))
+
+b1-bench: b1-rtl
+	$(call b1_runs,$(B1_DIR)/src,0)
+	$(call b1_control,$(B1_DIR)/src,b1,0)
+
+# the bench with the B1 cases on the A0 RTL must fail, and so must each of the B1 cases that A0 lacks
+b1-a0-bench:
+	$(call b1_copy,$(B1_DIR)/a0,)
+	$(call b1_runs,$(B1_DIR)/a0,1)
+	grep -q "^B1 case release_at_last_read: FAIL" $(B1_DIR)/a0/runs/test_chain.log
+	grep -q "^B1 case sticky_saturation: FAIL" $(B1_DIR)/a0/runs/test_regs.log
+	grep -q "^B1 case set_wins_over_clear: FAIL" $(B1_DIR)/a0/runs/test_regs.log
+	$(call b1_control,$(B1_DIR)/a0,a0,1)
+
+# B1 copies with one fault each: the twiddle set released with the source banks, and a clear of ERROR bit 15
+# that wins over its set. Each must fail its case.
+b1-fault-bench:
+	$(call b1_copy,$(B1_DIR)/twiddle,$(B1_PATCH))
+	sed -i "s/if (done_q\[int'(UNIT_LANES)\]) begin/if (source_release[int'(UNIT_LANES)]) begin/" $(B1_DIR)/twiddle/rtl/vdsp_dispatch.sv
+	grep -q "if (source_release\[int'(UNIT_LANES)\]) begin" $(B1_DIR)/twiddle/rtl/vdsp_dispatch.sv || exit 2
+	$(call b1_runs,$(B1_DIR)/twiddle,1)
+	grep -q "^B1 case twiddle_at_completion: FAIL" $(B1_DIR)/twiddle/runs/test_chain.log
+	$(call b1_control,$(B1_DIR)/twiddle,twiddle,1)
+	grep -q "b1_twiddle_at_completion: RTL differs" $(B1_DIR)/control/twiddle.log
+	$(call b1_copy,$(B1_DIR)/clear,$(B1_PATCH))
+	sed -i "s/^      error_q <= (error_q & ~error_clear) | error_set;/&\n      error_q[15] <= (error_q[15] || error_set[15]) \&\& !error_clear[15];/" $(B1_DIR)/clear/rtl/vdsp_evtq.sv
+	grep -q "error_q\[15\] <=" $(B1_DIR)/clear/rtl/vdsp_evtq.sv || exit 2
+	$(call b1_runs,$(B1_DIR)/clear,1)
+	grep -q "^B1 case set_wins_over_clear: FAIL" $(B1_DIR)/clear/runs/test_regs.log
+	$(call b1_control,$(B1_DIR)/clear,clear,1)
+	grep -q "b1_set_wins: RTL differs" $(B1_DIR)/control/clear.log
