@@ -15,6 +15,7 @@ all: place
 include tools/tools.mk
 -include mk/model.mk
 include mk/b1.mk
+include mk/picture.mk
 
 synth: $(BUILD_DIR)/synth/vdsp_tile.v
 
