@@ -7,7 +7,7 @@ CHECK_DIR = build/checks
 
 .PHONY: bumps picture all synth floorplan pdn place early check check-floorplan check-spares check-bad equiv ci model clean review \
   own-checks own-checks-bad check-scan xprop check-vt check-power check-latency \
-  cts route gds views view-corner signoff picture-routed
+  cts route gds views view-corner signoff picture-routed clock-report clock-report-corner
 .DELETE_ON_ERROR:
 
 all: place
@@ -174,6 +174,18 @@ views: $(BUILD_DIR)/vdsp_tile.gds $(BUILD_DIR)/7_route.odb flow/views.tcl
 view-corner:
 	$(call layout_stage,views)
 	mv $(BUILD_DIR)/views.log $(BUILD_DIR)/views_$(LAYOUT_CORNER).log
+
+# insertion delay and skew of each clock branch, and the hold buffers by the endpoints they serve, one
+# corner a session
+clock-report: $(BUILD_DIR)/7_route.odb flow/clock_report.tcl
+	for corner in slow fast; do \
+	  LAYOUT_CORNER=$$corner $(MAKE) --no-print-directory clock-report-corner || exit 1; \
+	done
+
+clock-report-corner:
+	$(call layout_stage,clock_report)
+	sed -n "s/^clock_report: //p" $(BUILD_DIR)/clock_report.log > $(BUILD_DIR)/clock_report_$(LAYOUT_CORNER).txt
+	cat $(BUILD_DIR)/clock_report_$(LAYOUT_CORNER).txt
 
 # every level from a clean checkout to GDS, the whole sign-off run, then the project's own checks on the
 # final layout; both run before the target fails

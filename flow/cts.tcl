@@ -57,6 +57,42 @@ if {$gate_output eq "NULL"} {
   error "cts: the SRAM clock net has no driver"
 }
 
+# The crossbar gate moves one level up the tree, and a buffer of that level's size goes between the
+# gate and its register branch. The registers keep their arrival, and the SRAM spine, which stays on
+# the gate's output, comes one buffer stage earlier.
+set gate [$gate_output getInst]
+set gate_clock [$gate findITerm CLK]
+set leaf_net [$gate_clock getNet]
+set leaf_driver NULL
+foreach iterm [$leaf_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set leaf_driver [$iterm getInst]
+  }
+}
+if {$leaf_driver eq "NULL" || [[$leaf_driver getMaster] getName] ne "BUFx12_ASAP7_75t_L"} {
+  error "cts: the crossbar gate is not fed by a tree buffer"
+}
+set upper_net [[$leaf_driver findITerm A] getNet]
+$gate_clock disconnect
+$gate_clock connect $upper_net
+
+set register_net [odb::dbNet_create $block xbar_register_clock]
+$register_net setSigType CLOCK
+foreach iterm [$macro_root getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $register_net
+  }
+}
+set gate_box [$gate getBBox]
+set register_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] xbar_register_clock_buffer]
+[$register_buffer findITerm A] connect $macro_root
+[$register_buffer findITerm Y] connect $register_net
+$register_buffer setLocation [$gate_box xMin] [$gate_box yMin]
+$register_buffer setPlacementStatus PLACED
+$register_buffer setDoNotTouch 1
+puts "cts: crossbar gate on [$upper_net getName], its registers behind [$register_buffer getName]"
+
 proc spine_buffer {name master x y input} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]

@@ -1,10 +1,14 @@
 include = ["signoff/vdsp_tile.limits.toml", "signoff/vdsp_tile.bumps.toml"]
 design = "design.json"
 
+# the layout under judgement; another build folder is named with -D build=...
+[vars]
+build = "build/vdsp_tile"
+
 [files]
-synth = "build/vdsp_tile/synth/vdsp_tile.v"
-def = "build/vdsp_tile/7_route.def"
-gds = "build/vdsp_tile/vdsp_tile.gds"
+synth = "$build/synth/vdsp_tile.v"
+def = "$build/7_route.def"
+gds = "$build/vdsp_tile.gds"
 
 [[mode]]
 name = "func"
