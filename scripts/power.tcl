@@ -25,3 +25,6 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
 report_activity_annotation
 report_power -digits 6
+
+# every instance, for the breakdown by clock branch and unit
+report_power -instances [get_cells *] -digits 6 > $::env(POWER_INSTANCES)
