@@ -151,8 +151,13 @@ module vdsp_cmdq
     if (take) begin
       port_q <= cmd_t'(cmd_data);
     end
-    head_q <= head_d;
-    next_q <= next_d;
+    // an empty slot keeps its old word, so that the queue's clocks stop at idle
+    if (head_valid_d) begin
+      head_q <= head_d;
+    end
+    if (next_valid_d) begin
+      next_q <= next_d;
+    end
     if (push) begin
       fifo_q[write_q] <= port_q;
     end
