@@ -69,9 +69,10 @@ foreach iterm [$leaf_net getITerms] {
     set leaf_driver [$iterm getInst]
   }
 }
-if {$leaf_driver eq "NULL" || [[$leaf_driver getMaster] getName] ne "BUFx12_ASAP7_75t_L"} {
+if {$leaf_driver eq "NULL" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
   error "cts: the crossbar gate is not fed by a tree buffer"
 }
+set level_master [$leaf_driver getMaster]
 set upper_net [[$leaf_driver findITerm A] getNet]
 $gate_clock disconnect
 $gate_clock connect $upper_net
@@ -85,13 +86,13 @@ foreach iterm [$macro_root getITerms] {
   }
 }
 set gate_box [$gate getBBox]
-set register_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] xbar_register_clock_buffer]
+set register_buffer [odb::dbInst_create $block $level_master xbar_register_clock_buffer]
 [$register_buffer findITerm A] connect $macro_root
 [$register_buffer findITerm Y] connect $register_net
 $register_buffer setLocation [$gate_box xMin] [$gate_box yMin]
 $register_buffer setPlacementStatus PLACED
 $register_buffer setDoNotTouch 1
-puts "cts: crossbar gate on [$upper_net getName], its registers behind [$register_buffer getName]"
+puts "cts: crossbar gate on [$upper_net getName], its registers behind a [$level_master getName]"
 
 proc spine_buffer {name master x y input} {
   set block [ord::get_db_block]
@@ -139,9 +140,69 @@ dict for {row pins} $rows {
   }
   puts "cts: spine row $row feeds $count SRAMs"
 }
-set register_mean [mean_clock_arrival clk slow]
 detailed_placement
 estimate_parasitics -placement
+
+# clock pins of the registers below a net, through the tree's buffers and the leaf gates
+proc register_clock_pins {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+        lappend nets [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [$inst getName]/CLK
+      }
+    }
+  }
+  return $pins
+}
+
+# The register branch's buffer is sized so that the branch's mean arrival meets the other registers'.
+# Its load is the whole branch, so the size of the level that it replaces is only a first guess.
+set branch_pins [register_clock_pins $register_net]
+set all_pins [register_clock_pins [[$block findBTerm clk] getNet]]
+set sample {}
+for {set i 0} {$i < [llength $all_pins]} {incr i 10} {
+  lappend sample [lindex $all_pins $i]
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set time [clock_arrival $pin slow]
+    if {$time ne ""} {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+set best_master ""
+set best_offset 1e9
+$register_buffer setDoNotTouch 0
+foreach candidate {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
+  $register_buffer swapMaster [[ord::get_db] findMaster $candidate]
+  estimate_parasitics -placement
+  set offset [expr {[mean_arrival $branch_pins] - [mean_arrival $sample]}]
+  puts "cts: crossbar registers behind a $candidate, [format %.1f $offset] ps from the register mean"
+  if {abs($offset) < abs($best_offset)} {
+    set best_offset $offset
+    set best_master $candidate
+  }
+}
+$register_buffer swapMaster [[ord::get_db] findMaster $best_master]
+$register_buffer setDoNotTouch 1
+detailed_placement
+estimate_parasitics -placement
+puts "cts: crossbar registers behind a $best_master"
+
+set register_mean [mean_clock_arrival clk slow]
 foreach iterm $macro_pins {
   set pin [[$iterm getInst] getName]/clk
   puts "cts: [[$iterm getInst] getName] clock [format %.1f [expr {$register_mean - [clock_arrival $pin slow]}]] ps ahead of the registers"
