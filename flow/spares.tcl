@@ -81,7 +81,12 @@ foreach cell $kit {
 set sets [expr {int(ceil(0.025 * $cell_area / ($kit_area * [llength $centres])))}]
 puts "spares: [llength $centres] groups of $sets sets, [format %.1f [expr {$sets * $kit_area * [llength $centres]}]] um2 against [format %.1f $cell_area] um2 of cells"
 
-set clock_net [[$block findBTerm clk] getNet]
+# spare flops run on the crossbar gate's clock, so that they stop with the units at idle
+set xbar_gate [$block findInst u_gate_xbar.u_icg]
+if {$xbar_gate eq "NULL"} {
+  error "spares: no crossbar clock gate"
+}
+set clock_net [[$xbar_gate findITerm GCLK] getNet]
 set scan_enable [$block findNet scan_en]
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 
