@@ -191,7 +191,7 @@ clock-report-corner:
 # final layout; both run before the target fails
 signoff: views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(BUILD_DIR)/7_route.v CHECK_DEF=$(BUILD_DIR)/7_route.def \
 	  CHECK_SPEF=$(BUILD_DIR)/7_route.spef || status=1; \
 	exit $$status
