@@ -124,7 +124,7 @@ Results
 -------
 
 The figures below come from ``make signoff`` with an empty build folder at
-commit ``ee0713c`` (the layout ``route_g``, checked with its extracted
+commit ``cefff54`` (the layout ``route_h``, checked with its extracted
 parasitics).
 
 .. list-table::
@@ -138,13 +138,13 @@ parasitics).
    * - ``xprop`` (RTL)
      - pass: 0 unknown control outputs
    * - ``slvt_share``
-     - pass: 4.9%
+     - pass: 6.3%
    * - ``utilization``
-     - pass: 57.7%
+     - pass: 57.6%
    * - ``idle_power`` at TT
-     - pass: 14.3%
+     - pass: 8.3%
    * - ``idle_power`` at SS, shown only
-     - 18.1%
+     - 12.8%
    * - ``lane_latency`` (RTL)
      - pass: 14 cycles for radix-4 stages and both element products, 12 for
        radix-2 stages
@@ -166,30 +166,53 @@ clock pins and their buffers hung on the ungated tree. Since ``route_e`` the
 macros take the crossbar gate's clock, and the clock-tree stage hangs the
 macro clock buffers on that gated branch, which brought the figure to 14.6%.
 It stayed at 14.6% in ``route_f``, where the buffers hang on a spine of
-their own behind the same gate, and reads 14.3% in ``route_g``.
+their own behind the same gate, and read 14.3% in ``route_g``.
+
+The check also breaks both figures down, at each corner, from the power of
+every instance: the clock tree by branch (the ungated root, each unit gate,
+the ``lite_clk`` gate and the SRAM spine), leaf gates and registers by
+branch, logic by unit, repair buffers, spare cells and leakage. The table is
+printed and written to ``idle_breakdown.csv`` in the work folder, and every
+group that keeps more than half of its workload power at idle, and more than
+0.1% of the workload figure, is named with its largest register buses. The
+check cannot run when the instance table is missing, names an instance that
+the netlist lacks, or does not add up to the report's total within 0.2%.
+
+On ``route_g`` the breakdown named two groups that ran at idle with nothing
+to do: the command queue's ``head_q`` and ``next_q``, reloaded in every
+cycle while the queue was empty (0.295 mW, 2.6 points), and the spare flops
+on the root clock with the 23 root buffers that fed only them (0.28 mW). The
+queue now loads a word only for a valid slot, and the spare flops take the
+crossbar gate's clock, which brought the figure to 8.3% at TT (12.8% at SS)
+in ``route_h``. The largest idle consumer is now the root clock tree
+(0.58 mW, 5.2 points), which feeds the ungated queue, dispatcher, event queue
+and port registers.
 
 Surviving mutants
 -----------------
 
-The sign-off command's mutant check passes with all 30 general mutants and
-17 of the 20 control mutants caught. The three survivors change logic that no
-command accepted by the dispatcher reaches, so no bench run can catch them.
-They are listed here as weaknesses of the RTL, which is frozen.
+The sign-off command's mutant check passes with 29 of the 30 general mutants
+and 18 of the 20 control mutants caught. The draw follows each expression's
+text, so the change to the command queue drew a new set. The three survivors
+change logic that no bench run can reach, and are listed here as weaknesses.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no run reaches it
+   * - the test enable of ``u_gate_sin`` inverted (``vdsp_clkgate``)
+     - the stream-in clock then runs at idle, where every register on it
+       already holds the value that its next-state logic gives, so no
+       register and no port changes. The bench cannot
+       probe an internal clock, and the idle-power check would see only
+       about 0.01 mW. The sign-off command sets such a mutant aside when its
+       analysis finishes, and on this design it did not
    * - the chain link into the code generator loads its spare register on
        the inverted condition (``vdsp_tile``, ``gen_consumer[3]``)
      - the correlator takes an operand in every cycle of its command, and a
        pair's element counts must match, so its link never fills the spare
        register
-   * - the CORDIC writer's twiddle-set test stuck at 1 (``vdsp_wxbar``,
-       ``gen_writer[3].active_q``)
-     - a CORDIC command whose destination is the twiddle set is rejected with
-       code 2, so the test only matters for stream in
    * - the reset of ``sum_valid_q`` in lane 1's multiplier removed
        (``vdsp_cmac``)
      - the register copies the product's valid bit, which is reset, so it is

@@ -113,7 +113,7 @@ here.
        the macro rows for horizontal buses.
      - global-route overflow of 0 in ``place_a`` and ``place_b``
        (``runs/place_first.rst``), no router violation in ``route_a`` to
-       ``route_g``, and ``scripts/check_floorplan.py``
+       ``route_h``, and ``scripts/check_floorplan.py``
      - met
    * - DR-9
      - The twenty SRAMs alone draw 2.4 W/mm². With every strap taken as a
@@ -122,8 +122,8 @@ here.
      - Sign-off's power sources are the bump sites, pads on the M9 straps at
        50 um pitch for each rail, VDD and VSS staggered, and the mesh is sized
        against 3% from them.
-     - sign-off's ``ir`` check in the whole run of ``route_g``, with the bump
-       sites as sources (1.06% on VDD, 1.07% on VSS)
+     - sign-off's ``ir`` check in the whole run of ``route_h``, with the bump
+       sites as sources (1.06% on VDD, 1.08% on VSS)
      - met
    * - DR-10
      - Registered at the port, ``lite_phase`` moved ``lite_clk`` one cycle off
@@ -134,7 +134,7 @@ here.
        high at core edge k+1, it makes ``lite_clk`` rise on edge k+2).
      - check in each of the twelve bench runs that the AXI4-Lite outputs
        change only after the expected ``lite_clk`` edges, and the port
-       budgets in the whole sign-off run of ``route_g``
+       budgets in the whole sign-off run of ``route_h``
      - met
    * - DR-11
      - A 35 um grid of spare groups loses its nodes to the macros. The far end
@@ -156,11 +156,12 @@ here.
        and the macros are clocked about 60 ps ahead of the bank-side
        registers to meet their hold with few buffers.
      - per-unit counts of the first synthesis (``runs/synth_lanes.rst``), and
-       1,130 hold buffers in the routed layout of ``route_g``. Its macro
-       clocks, on a spine behind the crossbar gate, reach -5.1 to +13.8 ps
-       against the 60 ps planned, and buffers cover the hold into the
-       macros.
-     - met by buffers
+       the routed layout of ``route_h``. Its macro clocks arrive 49 to 68 ps
+       ahead of the register mean at the slow corner, no hold buffer serves a
+       macro input, and the worst hold slack on one is +38 ps at the fast
+       corner. Its 888 hold buffers serve input-port registers, scan inputs
+       and a few register paths (``make clock-report``).
+     - met
 
 Second review
 -------------
@@ -259,11 +260,12 @@ back, and failed there (``make review``, patches in ``tests/cases``).
 
 Every fix is in the design, and each test or run named above passes. The
 bench runs are the twelve of the top-level testbench, and the own checks are
-run by ``make own-checks``. The whole sign-off run of ``route_g`` gave
+run by ``make own-checks``. The whole sign-off run of ``route_h`` gave
 SIGNOFF PASS, and every own check passed.
 
 The root gates of DR-6, together with the crossbar gate added later, stop the
-units, the crossbars and the SRAM clocks at idle. The idle standard-cell power
-of ``route_g`` is 14.3% of the workload's at the typical corner against 15%
-(the ``idle_power`` check). It read 18.0% in ``route_d``, while the SRAM
-clock pins still hung on the ungated tree.
+units, the crossbars, the SRAM clocks and the spare flops at idle. The idle
+standard-cell power of ``route_h`` is 8.3% of the workload's at the typical
+corner against 15% (the ``idle_power`` check). It read 18.0% in ``route_d``,
+while the SRAM clock pins still hung on the ungated tree, and 14.3% in
+``route_g``.

@@ -73,10 +73,10 @@ the Specification, section Timing plan. A budget counts from the mean
 clock arrival at the tile's registers and assumes a ``BUFx4_ASAP7_75t_R``
 driver on each input and 5 fF on each output. Each port is registered inside
 the tile behind a port buffer, and the port registers must lie within 5% of
-the period (58.8 ps) of the mean arrival. In ``route_g`` the ``clk`` port
-registers lie within 13.0 ps at the slow corner, 8.0 ps at the typical and
-6.4 ps at the fast one, and the ``lite_clk`` port registers within 3.0 ps.
-The mean register arrival at the slow corner is 260 ps.
+the period (58.8 ps) of the mean arrival. In ``route_h`` the ``clk`` port
+registers lie within 11.2 ps at the slow corner, 6.8 ps at the typical and
+4.8 ps at the fast one, and the ``lite_clk`` port registers within 6.3 ps.
+The mean register arrival at the slow corner is 254 ps.
 The Liberty views give the clock insertion delay, so the SoC's tree can
 balance the tile against its neighbours and the sequencer.
 
@@ -120,27 +120,28 @@ the tile's static drop is signed off from those sites.
 
 The tile's limit is 3% of the supply, counted from the bumps, with each SRAM at
 3 mW. The drop in the package and bumps comes on top and must be budgeted at
-the SoC level. The tile's own worst drop in ``route_g`` is 1.06% (7.41 mV) on
-VDD and 1.07% (7.52 mV) on VSS.
+the SoC level. The tile's own worst drop in ``route_h`` is 1.06% (7.41 mV) on
+VDD and 1.08% (7.58 mV) on VSS.
 
 .. list-table::
    :header-rows: 1
 
-   * - power at the typical corner, ``route_g``
+   * - power at the typical corner, ``route_h``
      - value
    * - whole tile under the sustained workload
-     - 119.4 mW
+     - 119.2 mW
    * - of which the SRAMs (estimate, typical-only model)
      - 108.1 mW
    * - standard cells idle, against the workload
-     - 14.3% (15% required)
+     - 8.3% (15% required)
 
 With its clocks running and its queue empty, the tile's standard-cell power
 must not exceed 15% of its figure under that workload, as the modem's idle
-budget assumes. The delivered tile meets this at 14.3% (18.1% at the slow
-corner). With the queue empty, the crossbar gate also stops the SRAM clocks,
-so an idle tile clocks only its queue, dispatcher, event queue, register
-block and port registers.
+budget assumes. The delivered tile meets this at 8.3% (12.8% at the slow
+corner). With the queue empty, the crossbar gate also stops the SRAM clocks
+and the spare flops, so an idle tile clocks only the trunk of its tree, the
+leaf gates of its queue, dispatcher and event queue, and its register
+block.
 
 Scan
 ----
@@ -152,7 +153,7 @@ scan flops have only an inverted output, so a chain can invert its data, and
 the test patterns must be made from the delivered netlist. ``scan_en`` must be
 0 in function. It is also the test enable of every clock gate, so in shift
 every gate passes the clock. The hold margin in shift at the fast corner is
-+9.6 ps in ``route_g``.
++9.1 ps in ``route_h``.
 
 Hand-off views
 --------------

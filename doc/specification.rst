@@ -95,7 +95,7 @@ document, section Clocks, gives the edge on which it rises. Registering
 ``lite_phase`` costs a cycle, which the SoC recovers by driving it one cycle
 ahead. The gate's enable then has a full period less the insertion delay of
 the tree, since the root gate sees the clock ahead of the registers, whose
-mean arrival at the slow corner is 260 ps in ``route_g``. Unregistered, it
+mean arrival at the slow corner is 254 ps in ``route_h``. Unregistered, it
 would have about 340 ps after its 470 ps budget.
 
 Both clocks leave one tree root, so the crossings between them are synchronous
@@ -275,10 +275,10 @@ Units
      - 1,500
      - 655
 
-The estimates add to 46,500 cells at two lanes. For ``route_g`` synthesis
-gave 51,291, of which about 2,100 are port registers and chain links in the
+The estimates add to 46,500 cells at two lanes. For ``route_h`` synthesis
+gave 51,477, of which about 2,100 are port registers and chain links in the
 top level. Taps, hold buffers, port buffers, the clock tree, repair and spare
-cells bring its routed layout to 58,764 placed cells.
+cells bring its routed layout to 58,640 placed cells.
 
 A command names one unit. Code 0 is the lane group, which runs one transform
 stage (or one element or dot product) on all lanes in lockstep, from one
@@ -378,7 +378,7 @@ cycles, which leaves about 10 cycles of the 2,660-cycle limit. Every cycle of
 lane latency costs 5 cycles over five stages, so the lane's remaining spare
 cycle must not be spent either. The bench run ``test=workload`` measures the
 figure (``FIGURE fft1024_cycles``). It read 2,646 cycles in the sign-off run
-of ``route_g``.
+of ``route_h``.
 
 Dispatcher
 ----------
@@ -468,7 +468,7 @@ add/subtract and the code generator between them. The queue, dispatcher,
 event queue and register block sit in the north centre of the band, under the
 north pins. The band alone cannot hold the routed cells at the planned
 density, so the units spread into the channels, and the local density is held
-to about 60%. The routed layout of ``route_g`` has a utilization of 58.2% of
+to about 60%. The routed layout of ``route_h`` has a utilization of 58.1% of
 the core, cells and macros together.
 
 The crossbars are split between bank side and port side. Each bank's read data
@@ -526,42 +526,47 @@ all unit gates and the crossbar gate are closed.
 
 The tree is built from ``BUFx4`` to ``BUFx12`` cells at a skew bound of 25 ps.
 The macros' clock pins are held off their net while it is built, because the
-tree builder would otherwise give them a tree of their own. After the tree
-they get a spine from the output of ``u_gate_xbar``: one ``BUFx16f`` for each
-macro row, placed at the middle of the row's clock pins and fed straight from
-the gate, and one ``BUFx6f`` beside each pin. The spine must stay behind the
-gate, because a clock taken from the ungated tree would keep the macros
-running at idle. It adds only two loads to the gate's output net, so the
-crossbar branch stays balanced against the other branches.
+tree builder would otherwise give them a tree of their own. After the tree,
+``u_gate_xbar`` takes its clock from the net of the root buffer, one level
+above the other gates, and a ``BUFx12`` between the gate and its register
+branch gives those registers back the arrival of the other branches. The
+SRAMs get a spine from the gate's output, ahead of that buffer: one
+``BUFx16f`` for each macro row, placed at the middle of the row's clock pins,
+and one ``BUFx6f`` beside each pin. The spine must stay behind the gate,
+because a clock taken from the ungated tree would keep the macros running at
+idle.
 
-The early macro clock was meant to cover the 50 ps hold of a macro input plus
-the 8 ps uncertainty. The crossbar branch reaches its registers about 100 ps
-after the gate at the slow corner (placement estimate), and any path from the gate to twenty
-macros across the core takes two buffer stages, so 60 ps ahead is out of
-reach behind the gate. After repair in ``route_g`` the macro clocks arrive
-from 5.1 ps late to 13.8 ps early against the register mean. Hold into the
-macros is met with buffers instead, 1,130 hold buffers in all (counted by name
-in the routed netlist), against the 4,200 that the plan allowed for.
+The macros are clocked ahead of the bank-side registers to cover the 50 ps
+hold of a macro input plus the 8 ps uncertainty, while their inputs have
+about 200 ps of setup slack to give. With the spine one buffer stage ahead of
+the crossbar registers, the macro clocks arrive 49 to 68 ps before the
+register mean at the slow corner and 24 to 42 ps before it at the fast
+corner. The worst hold slack on a macro input is then +38 ps at the fast
+corner, no hold buffer serves a macro input, and the worst setup slack on one
+is +183 ps at the slow corner. Most hold buffers serve the input-port
+registers of the command queue, stream in and the AXI4-Lite registers, whose
+inputs may change at the mean clock arrival, and the scan inputs of the
+shift paths.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure, ``route_g``
+   * - figure, ``route_h``
      - value
    * - mean register arrival at the slow corner, ``clk``
      - 260 ps
    * - register skew
-     - 33.9 ps
+     - 21.6 ps
    * - worst clock slew, typical corner
      - 31.0 ps
-   * - port registers against the mean arrival, ``clk``
-     - 13.0 ps (SS), 8.0 ps (TT), 6.4 ps (FF)
-   * - port registers against the mean arrival, ``lite_clk``
-     - within 3.0 ps
+   * - port registers against the mean arrival
+     - 9.4 ps
    * - SRAM clocks ahead of the register mean
-     - -5.1 to +13.8 ps
+     - 49 to 68 ps (SS), 24 to 42 ps (FF)
+   * - worst hold slack on a macro input, fast corner
+     - +38 ps
    * - hold buffers
-     - 1,130
+     - 888, none on a macro input
 
 Port registers are held within 30 ps of the mean clock arrival, since the
 port budgets count from it. The sign-off bound is 5% of the period (58.8 ps).
@@ -574,10 +579,10 @@ output, the branch was about 35 ps late and the worst port register lay
 Scan uses mux-D flops (SDFH) in sixteen chains, stitched by location after a
 first placement. No chain may be more than 10% longer than the shortest. The
 SDFH flop has only an inverted output, so data can be inverted along a chain.
-Spare flops are clocked by ``clk`` and sit on the chains. The built chains
-hold 632 to 633 flops each. The flow inserts no lockup latches, and hold
-repair covers the shift paths (``shift`` hold +9.6 ps at the fast corner in
-``route_g``). ``scan_en`` gets a buffer tree, which the route stage repairs
+Spare flops are clocked behind the crossbar gate and sit on the chains. The
+built chains hold 632 to 633 flops each. The flow inserts no lockup latches,
+and hold repair covers the shift paths (``shift`` hold +9.1 ps at the fast
+corner in ``route_h``). ``scan_en`` gets a buffer tree, which the route stage repairs
 for slew with the enable left free, because the functional constraints hold
 it constant.
 
@@ -623,7 +628,7 @@ A path between registers has 1,141 ps after the setup uncertainty, and about
 1,080 ps for logic and wire once the derate and setup are taken. The macro
 read takes 218 ps in the typical view and 240 ps with the derate (an
 estimate), and it ends at the bank-side register beside the macro. With the
-macro clock at most 5.1 ps late in ``route_g``, about 840 ps remain for that
+macro clock at least 49 ps early in ``route_h``, about 900 ps remain for that
 short wire.
 
 LVT is the base threshold voltage and RVT may be used where timing allows.
@@ -633,74 +638,78 @@ of the period (59 ps) before the RTL is frozen. It did, at -9.8 ps in
 ``place_a`` and +39.0 ps in ``place_b``. Each timing exception carries a
 written reason, and none is a blanket false path.
 
-The sign-off run of ``route_g`` passed with the extracted parasitics, with no
+The sign-off run of ``route_h`` passed with the extracted parasitics, with no
 negative slack in either mode.
 
 .. list-table::
    :header-rows: 1
 
-   * - worst slack, ``route_g``
+   * - worst slack, ``route_h``
      - mode
      - corner
      - slack
    * - setup
      - ``func``
      - slow
-     - +80.2 ps
+     - +88.3 ps
    * - hold
      - ``func``
      - slow
-     - +19.3 ps
+     - +18.8 ps
    * - hold
      - ``func``
      - typical
-     - +14.2 ps
+     - +13.3 ps
    * - hold
      - ``func``
      - fast
-     - +9.6 ps
+     - +9.1 ps
    * - setup
      - ``shift``
      - slow
-     - +5.45 ns
+     - +5.44 ns
    * - hold
      - ``shift``
      - fast
-     - +9.6 ps
+     - +9.1 ps
 
-SLVT cells are 4.9% of the cells in the routed layout of ``route_g``.
+SLVT cells are 6.3% of the cells in the routed layout of ``route_h``.
 
 Power
 -----
 
 With the queue empty, the unit gates and the crossbar gate are closed, so
-idle power is the ungated trunk, the queue, dispatcher, event queue and
-register block, the port registers, the ``lite_clk`` tree, and leakage. The
-SRAM clocks stop with the crossbar gate. Idle standard-cell power must stay
+idle power is the ungated trunk, the closed leaf gates of the queue,
+dispatcher and event queue, the few registers on the trunk without a leaf
+gate, the ``lite_clk`` tree and register block, and leakage. The SRAM clocks
+and the spare flops stop with the crossbar gate, and the command queue loads
+its head and next words only for a valid slot. Idle standard-cell power must stay
 within 15% of that of the sustained workload. The bench runs
 ``test=idle`` and ``test=workload`` give the activity for the two figures,
 and the ``idle_power`` check compares them (Own checks document). The root
 gates sit near the tree root so that the ungated trunk stays short. Leakage
 grows quickly with SLVT, which is one more reason to hold it to repair.
 
-In ``route_g`` idle power reads 14.3% of the workload's at the typical
-corner, within the limit, and 18.1% at the slow corner, which is shown only.
-The first routed layout read 26.1%, and ``route_d`` read 18.0% with the
-crossbar gate, because the SRAM clock pins and their buffers still hung on the
-ungated tree. Clocking the macros from ``xbar_clk`` and hanging their buffers
-on that branch brought the figure to 14.6% in ``route_e``.
+In ``route_h`` idle power reads 8.3% of the workload's at the typical
+corner, within the limit, and 12.8% at the slow corner, which is shown only.
+The ungated root tree is 5.2 points of it. The first routed layout read
+26.1%, and ``route_d`` read 18.0% with the crossbar gate, because the SRAM
+clock pins and their buffers still hung on the ungated tree. Clocking the
+macros from ``xbar_clk`` brought the figure to 14.6% in ``route_e``, and the
+check's breakdown of ``route_g`` then found the command queue reloading its
+empty slots and the spare flops running on the trunk (``runs/route_h.rst``).
 
 .. list-table::
    :header-rows: 1
 
-   * - power at the typical corner, ``route_g``
+   * - power at the typical corner, ``route_h``
      - value
    * - whole tile under the workload
-     - 119.4 mW
+     - 119.2 mW
    * - SRAMs under the workload (estimate, typical-only model)
      - 108.1 mW
    * - standard cells idle, against the workload
-     - 14.3% (15% allowed)
+     - 8.3% (15% allowed)
 
 The power mesh is on M8 and M9 over the M1 and M2 rails. M8 runs parallel
 to the rails and crosses none of them, so thin M5 straps cross the rails and
@@ -743,8 +752,8 @@ lateral drop in M8 and M9, which is most of the budget at this density.
 
 The twenty macros at 3 mW each draw 60 mW, 2.4 W/mm² over the core. The 3%
 limit is 21 mV at 0.7 V, and the mesh is sized against it from the bump
-sites. In ``route_g`` the worst static drop is 1.06% (7.41 mV) on VDD at
-``gen_db[0]``, and 1.07% (7.52 mV) on VSS at ``gen_db[7]``.
+sites. In ``route_h`` the worst static drop is 1.06% (7.41 mV) on VDD at
+``gen_db[0]``, and 1.08% (7.58 mV) on VSS at ``gen_db[7]``.
 
 Spare cells
 -----------
@@ -767,8 +776,10 @@ no point of the logic area is more than 22.3 um from a group
 (``scripts/check_spares.py``).
 
 The groups hold a mix of gates and flops, so that a B1 change of up to 30
-gates can be drawn from the groups nearest its logic. The spare flops are
-clocked and on the scan chains, and spare inputs are tied.
+gates can be drawn from the groups nearest its logic. The spare flops are on
+the scan chains and take the crossbar gate's clock, so that they stop at
+idle. A change that needs a flop in another clock domain moves its clock
+pin, which is a metal change too. Spare inputs are tied.
 
 B1 stepping
 -----------
