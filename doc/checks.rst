@@ -149,10 +149,10 @@ parasitics).
      - pass: 14 cycles for radix-4 stages and both element products, 12 for
        radix-2 stages
 
-On the netlist and DEF of ``route_g`` every bad input failed its check with
-exit 1: a cut chain (chain 7 stops after 316 flops, 317 flops on no chain),
-20 unknown control outputs, 50% SLVT, idle power with the unit gates held
-open (34.4%), and 16 cycles of lane latency.
+On the netlist and DEF of ``route_h`` every bad input failed its check with
+exit 1 (``make own-checks-bad``): a cut chain (15 chains, one stopping after
+316 flops), 20 unknown control outputs, 50% SLVT, 75% utilization, idle power
+with the unit gates held open (31.5%), and 16 cycles of lane latency.
 
 The first runs found two faults, recorded in the run record of the first own
 checks. No chain shifted, because synthesis ties the test enable of the clock
