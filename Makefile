@@ -77,6 +77,7 @@ review:
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci
 	$(MAKE) review
+	$(MAKE) b1-bench b1-a0-bench b1-fault-bench
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) early
