@@ -22,9 +22,14 @@ passed but ``record``, since the wires grew by 3.4%::
           fail wire_length_um: 5.0939e+05, recorded as 4.9287e+05 (within 9.86e+03)
   SIGNOFF FAIL vdsp_tile (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
-A whole run with ``--record`` then wrote ``runs/signoff.csv``, and a plain
-whole run passed every check (excerpts below). Every own check passed in the
-first run::
+A whole run with ``--record`` then wrote ``runs/signoff.csv`` (SIGNOFF PASS,
+28 checks), and a plain whole run passed every check::
+
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  record       15 of 15 items passed, 0 s
+  SIGNOFF PASS vdsp_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check passed in the first run::
 
   CHECK scan_shift PASS chains=16,flops=632-633,spread=0.2% chains=16,spread<=10%
   CHECK xprop PASS unknown=0 unknown=0
