@@ -23,6 +23,9 @@ $(BUILD_DIR)/synth/vdsp_tile.v: $(RTL_FILES) $(FILE_LIST) constraints/vdsp_tile.
 	python3 scripts/unit_cells.py $(BUILD_DIR)/synth/vdsp_tile.v > $(BUILD_DIR)/synth/unit_cells.txt
 	cat $(BUILD_DIR)/synth/unit_cells.txt
 
+# a layout script run to its end, for the targets outside this file
+LAYOUT_RUN = $(LAYOUT) -exit
+
 # one layout stage: STAGE is the script under flow/, and its log is checked for
 # constraints that matched nothing and for tool errors
 define layout_stage
