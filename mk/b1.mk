@@ -80,3 +80,50 @@ b1-fault-bench:
 	grep -q "^B1 case set_wins_over_clear: FAIL" $(B1_DIR)/clear/runs/test_regs.log
 	$(call b1_control,$(B1_DIR)/clear,clear,1)
 	grep -q "b1_set_wins: RTL differs" $(B1_DIR)/control/clear.log
+
+# synthesis of the patched copy, for the comparison of register cones with A0
+B1_SYNTH_BUILD := $(B1_DIR)/synth_build
+B1_FILE_LIST := $(B1_DIR)/synth/files.f
+
+.PHONY: b1-synth
+b1-synth: b1-rtl
+	mkdir -p $(B1_DIR)/synth
+	sed -e 's|^rtl/|$(B1_DIR)/src/rtl/|' rtl/files.f > $(B1_FILE_LIST)
+	$(MAKE) --no-print-directory synth BUILD_DIR=$(B1_SYNTH_BUILD) FILE_LIST=$(B1_FILE_LIST) SYNTH_THREADS=4
+
+# the layout change on the routed A0 database: the plan and edit file, then one timing session for each
+# mode and corner, since the divided clock's latency mixes corners in one session. The slow functional
+# session writes the changed database and netlist.
+A0_BUILD ?= $(BUILD_DIR)
+B1_ECO_DIR := $(B1_DIR)/eco
+
+.PHONY: b1-plan b1-eco b1-equiv
+b1-plan: b1-synth
+	mkdir -p $(B1_ECO_DIR)
+	python3 eco/b1_plan.py --netlist $(A0_BUILD)/7_route.v --def $(A0_BUILD)/7_route.def \
+	  --a0-synthesis $(A0_BUILD)/synth/vdsp_tile.v --b1-synthesis $(B1_SYNTH_BUILD)/synth/vdsp_tile.v \
+	  --tcl $(B1_ECO_DIR)/b1_edit.tcl --report $(B1_ECO_DIR)/b1_plan.txt > $(B1_ECO_DIR)/b1_plan.log 2>&1; \
+	  status=$$?; cat $(B1_ECO_DIR)/b1_plan.log; exit $$status
+
+b1-eco: b1-plan
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    ECO_DIR=$(B1_ECO_DIR) ECO_MODE=$$mode LAYOUT_CORNER=$$corner BUILD_DIR=$(A0_BUILD) LAYOUT_THREADS=4 \
+	      $(LAYOUT_RUN) flow/eco_b1.tcl > $(B1_ECO_DIR)/eco_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(B1_ECO_DIR)/eco_$${mode}_$$corner.log; exit 1; }; \
+	    ! grep -E "^\[ERROR|^\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matches nothing|no match)" \
+	      $(B1_ECO_DIR)/eco_$${mode}_$$corner.log || exit 1; \
+	    grep "^eco:" $(B1_ECO_DIR)/eco_$${mode}_$$corner.log; \
+	  done; \
+	done
+
+# equivalence of the changed netlist with the patched RTL by the A0 rule, which reads its netlist as
+# 5_place.v and its hints from synth/. The hints come from the B1 synthesis: with the A0 hints, which
+# describe the old enables of the source registers, the search reached its 20-minute budget without an answer.
+B1_EQUIV_BUILD := $(B1_DIR)/equiv_build
+b1-equiv: b1-synth
+	test -s $(B1_ECO_DIR)/7_route_b1.v || { echo "no changed netlist: run make b1-eco first"; exit 2; }
+	rm -rf $(B1_EQUIV_BUILD) && mkdir -p $(B1_EQUIV_BUILD)/synth
+	cp $(B1_ECO_DIR)/7_route_b1.v $(B1_EQUIV_BUILD)/5_place.v
+	cp -r $(B1_SYNTH_BUILD)/synth/hints $(B1_EQUIV_BUILD)/synth/hints
+	$(MAKE) --no-print-directory equiv BUILD_DIR=$(B1_EQUIV_BUILD) FILE_LIST=$(B1_FILE_LIST) -o $(B1_EQUIV_BUILD)/5_place.v
