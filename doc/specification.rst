@@ -829,6 +829,14 @@ equivalent to the patched RTL, and B1 is signed off at the same limits, as the
 variant ``stepping = b1`` of the tile's sign-off configuration with its own
 frozen table.
 
+Both changes were mapped onto the spares of the final A0 database before its
+release (run ``b1_ready``). The source release takes 25 spare gates, 17 of
+them delays on the scan inputs of the flops that move to the source-only
+clock gates, and the sticky flag takes 3. No spare flop is needed, no touched
+net has a wire on M1, the changed netlist is equivalent to the patched RTL,
+and the changed paths keep at least 147.8 ps of setup at the slow corner and
+14.7 ps of hold at the fast corner at the placement estimate.
+
 The B1 changes are tested on the patched RTL with the runs below, besides
 the twelve runs of the bench, which must pass unchanged.
 
