@@ -258,6 +258,77 @@ back, and failed there (``make review``, patches in ``tests/cases``).
        banks) and exits with 1
      - met by the command format
 
+Review of the A0 layout
+-----------------------
+
+A reading of the delivered ``route_g`` layout and its records, with nothing
+run, gave the findings below. Each was worked on the layout and recorded in
+``runs/route_h.rst`` and ``runs/b1_ready.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 24 10
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR-18
+     - The run record gives slack figures but no path, no clock branch and
+       no account of the hold buffers, so integration has no timing report.
+     - minor
+     - The record of the final layout lists the worst paths of each mode and
+       corner, each branch's insertion delay and spread, and the hold
+       buffers by the endpoints that they serve.
+     - ``scripts/timing_paths.py`` on the sign-off run, ``make
+       clock-report``
+     - met
+   * - DR-19
+     - The SRAM clocks were not ahead of the registers as planned, and the
+       record said that buffers covered the hold into the macros.
+     - minor
+     - The crossbar gate moves one level up the tree and the SRAM spine
+       hangs on it ahead of the register branch's buffer: 49 to 68 ps ahead
+       at the slow corner. The hold buffers in fact served port registers
+       and scan, and now none serves a macro input.
+     - ``make clock-report``, worst hold on a macro input +38 ps at the
+       fast corner
+     - met
+   * - DR-20
+     - Idle power stood 0.7 points under its limit with no account of what
+       ran at idle.
+     - serious
+     - The idle-power check breaks the figure down by branch and unit. The
+       command queue no longer reloads empty slots, and the spare flops run
+       behind the crossbar gate: 8.3% at TT.
+     - ``make check-power`` with ``idle_breakdown.csv``
+     - met
+   * - DR-21
+     - The bench reaches only the twiddle angles 0 and N/4 of the four that
+       are decoded.
+     - minor
+     - No accepted command reaches N/2 or 3N/4 (see DR-5), and no decode
+       gate serves those angles alone.
+     - a probe of every accepted stage command, and ``python3 -m model.fft``
+     - met by reasoning
+   * - DR-22
+     - The README's picture shows only wiring at its size.
+     - minor
+     - A floorplan picture with macros by name, cells by unit, spare groups
+       and pins, drawn by a committed script.
+     - ``make picture-floorplan``
+     - met
+   * - DR-23
+     - The B1 changes were not shown to fit A0's spares before A0 was
+       final.
+     - serious
+     - The changes are mapped onto the routed A0 database, checked for M1,
+       timed and proved equivalent to the patched RTL: 25 and 3 spare gates.
+     - ``make b1-eco b1-equiv``, ``make b1-bench``
+     - met
+
 Every fix is in the design, and each test or run named above passes. The
 bench runs are the twelve of the top-level testbench, and the own checks are
 run by ``make own-checks``. The whole sign-off run of ``route_h`` gave
