@@ -58,6 +58,7 @@ netlist is equivalent to the patched RTL.
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | one layout script per stage, OpenROAD commands and variables |
 | `scripts/` | the project's own checks and small utilities |
+| `eco/` | the B1 RTL patch, and the mapping of the B1 change onto the spare cells of the routed A0 netlist |
 | `signoff/` | sign-off configuration, locked limits and bump sites |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `doc/` | specification, interface, microarchitecture, arithmetic, review table, integration notes |
