@@ -14,8 +14,8 @@ Final A0 layout (``route_h``)
 * the route stage's setup repair aims at 40 ps instead of 10.
 
 It was built by ``make signoff BUILD_DIR=build/route_h`` at commit
-``cefff54`` from an empty build folder, in 2 minutes to GDS. Every check
-passed but ``record``, since the wires grew by 3.4%::
+``cefff54`` from an empty build folder, in about 3 minutes to GDS and views.
+Every check passed but ``record``, since the wires grew by 3.4%::
 
   PASS  goals        2 of 2 items passed, 0 s
   FAIL  record       14 of 15 items passed, 0 s
