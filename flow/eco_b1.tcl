@@ -10,8 +10,10 @@ file mkdir $eco_dir
 
 read_db $build/7_route.odb
 source $platform/setRC.tcl
+# read twice, so that the port budgets take the mean arrival of the propagated clocks
 read_sdc constraints/vdsp_tile.$mode.sdc
 set_propagated_clock [all_clocks]
+read_sdc constraints/vdsp_tile.$mode.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 source $eco_dir/b1_edit.tcl
@@ -169,9 +171,14 @@ close $report
 report_checks -path_delay max -format full_clock_expanded > $eco_dir/worst_setup_${mode}_$corner.txt
 report_checks -path_delay min -format full_clock_expanded > $eco_dir/worst_hold_${mode}_$corner.txt
 
-# the changed database, written once
+# the edited database, written once, without the old wires of the touched nets, which the routing stage lays again
 if {$mode eq "func" && $corner eq "slow"} {
-  write_db $eco_dir/7_route_b1.odb
-  write_def $eco_dir/7_route_b1.def
-  write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $eco_dir/7_route_b1.v
+  foreach name [concat $eco_touched_nets $eco_new_nets] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  write_db $eco_dir/8_1_edit.odb
+  write_def $eco_dir/8_1_edit.def
 }

@@ -47,8 +47,13 @@ define b1_control
 	test $$status -eq $(3)
 endef
 
+# the patched copy is refreshed only where its content changes, so that the B1 synthesis and layout
+# that follow from it are redone only then
 b1-rtl:
-	$(call b1_copy,$(B1_DIR)/src,$(B1_PATCH))
+	$(call b1_copy,$(B1_DIR)/src.new,$(B1_PATCH))
+	mkdir -p $(B1_DIR)/src
+	rsync -rc --delete $(B1_DIR)/src.new/ $(B1_DIR)/src/
+	rm -rf $(B1_DIR)/src.new
 
 b1-bench: b1-rtl
 	$(call b1_runs,$(B1_DIR)/src,0)
@@ -81,49 +86,105 @@ b1-fault-bench:
 	$(call b1_control,$(B1_DIR)/clear,clear,1)
 	grep -q "b1_set_wins: RTL differs" $(B1_DIR)/control/clear.log
 
-# synthesis of the patched copy, for the comparison of register cones with A0
+# synthesis of the patched copy, for the comparison of register cones with A0 and for equivalence
 B1_SYNTH_BUILD := $(B1_DIR)/synth_build
 B1_FILE_LIST := $(B1_DIR)/synth/files.f
+B1_SYNTH := $(B1_SYNTH_BUILD)/synth/vdsp_tile.v
 
 .PHONY: b1-synth
 b1-synth: b1-rtl
 	mkdir -p $(B1_DIR)/synth
-	sed -e 's|^rtl/|$(B1_DIR)/src/rtl/|' rtl/files.f > $(B1_FILE_LIST)
+	sed -e 's|^rtl/|$(B1_DIR)/src/rtl/|' rtl/files.f > $(B1_FILE_LIST).new
+	cmp -s $(B1_FILE_LIST).new $(B1_FILE_LIST) || cp $(B1_FILE_LIST).new $(B1_FILE_LIST)
 	$(MAKE) --no-print-directory synth BUILD_DIR=$(B1_SYNTH_BUILD) FILE_LIST=$(B1_FILE_LIST) SYNTH_THREADS=4
 
-# the layout change on the routed A0 database: the plan and edit file, then one timing session for each
-# mode and corner, since the divided clock's latency mixes corners in one session. The slow functional
-# session writes the changed database and netlist.
+# the layout change on the routed A0 database, in $(B1_BUILD): the plan and edit file, the edit with one
+# timing session for each mode and corner (the divided clock's latency mixes corners in one session), the
+# touched nets routed with every other wire held, those routes put back into the edited DEF, and the
+# database, netlist, parasitics, timing and GDS of the result
 A0_BUILD ?= $(BUILD_DIR)
-B1_ECO_DIR := $(B1_DIR)/eco
+B1_BUILD := $(A0_BUILD)/b1
 
-.PHONY: b1-plan b1-eco b1-equiv
+.PHONY: b1-plan b1-eco b1-route b1-gds b1-layout b1-equiv
 b1-plan: b1-synth
-	mkdir -p $(B1_ECO_DIR)
+	$(MAKE) --no-print-directory $(B1_BUILD)/b1_edit.tcl
+
+$(B1_BUILD)/b1_edit.tcl: $(A0_BUILD)/7_route.v $(A0_BUILD)/7_route.def $(A0_BUILD)/synth/vdsp_tile.v $(B1_SYNTH) \
+    eco/b1_plan.py eco/logic.py
+	mkdir -p $(B1_BUILD)
 	python3 eco/b1_plan.py --netlist $(A0_BUILD)/7_route.v --def $(A0_BUILD)/7_route.def \
-	  --a0-synthesis $(A0_BUILD)/synth/vdsp_tile.v --b1-synthesis $(B1_SYNTH_BUILD)/synth/vdsp_tile.v \
-	  --tcl $(B1_ECO_DIR)/b1_edit.tcl --report $(B1_ECO_DIR)/b1_plan.txt > $(B1_ECO_DIR)/b1_plan.log 2>&1; \
-	  status=$$?; cat $(B1_ECO_DIR)/b1_plan.log; exit $$status
+	  --a0-synthesis $(A0_BUILD)/synth/vdsp_tile.v --b1-synthesis $(B1_SYNTH) \
+	  --tcl $@.new --report $(B1_BUILD)/b1_plan.txt > $(B1_BUILD)/b1_plan.log 2>&1; \
+	  status=$$?; cat $(B1_BUILD)/b1_plan.log; test $$status -eq 0
+	mv $@.new $@
 
 b1-eco: b1-plan
+	$(MAKE) --no-print-directory $(B1_BUILD)/8_1_edit.def
+
+$(B1_BUILD)/8_1_edit.def: $(B1_BUILD)/b1_edit.tcl $(A0_BUILD)/7_route.odb flow/eco_b1.tcl
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    ECO_DIR=$(B1_ECO_DIR) ECO_MODE=$$mode LAYOUT_CORNER=$$corner BUILD_DIR=$(A0_BUILD) LAYOUT_THREADS=4 \
-	      $(LAYOUT_RUN) flow/eco_b1.tcl > $(B1_ECO_DIR)/eco_$${mode}_$$corner.log 2>&1 \
-	      || { tail -20 $(B1_ECO_DIR)/eco_$${mode}_$$corner.log; exit 1; }; \
+	    ECO_DIR=$(B1_BUILD) ECO_MODE=$$mode LAYOUT_CORNER=$$corner BUILD_DIR=$(A0_BUILD) LAYOUT_THREADS=4 \
+	      $(LAYOUT_RUN) flow/eco_b1.tcl > $(B1_BUILD)/eco_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(B1_BUILD)/eco_$${mode}_$$corner.log; exit 1; }; \
 	    ! grep -E "^\[ERROR|^\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matches nothing|no match)" \
-	      $(B1_ECO_DIR)/eco_$${mode}_$$corner.log || exit 1; \
-	    grep "^eco:" $(B1_ECO_DIR)/eco_$${mode}_$$corner.log; \
+	      $(B1_BUILD)/eco_$${mode}_$$corner.log || exit 1; \
+	    grep "^eco:" $(B1_BUILD)/eco_$${mode}_$$corner.log; \
 	  done; \
 	done
 
-# equivalence of the changed netlist with the patched RTL by the A0 rule, which reads its netlist as
+$(B1_BUILD)/8_2_route.def: $(B1_BUILD)/8_1_edit.def flow/eco_b1_route.tcl
+	ECO_DIR=$(B1_BUILD) BUILD_DIR=$(A0_BUILD) LAYOUT_THREADS=$(LAYOUT_THREADS) $(LAYOUT_RUN) flow/eco_b1_route.tcl \
+	  > $(B1_BUILD)/eco_route.log 2>&1 || { tail -20 $(B1_BUILD)/eco_route.log; exit 1; }
+	! grep -E "^\[ERROR" $(B1_BUILD)/eco_route.log
+	grep "^eco:\|Number of violations" $(B1_BUILD)/eco_route.log | tail -2
+	test ! -s $(B1_BUILD)/8_2_route_drc.rpt || { head -20 $(B1_BUILD)/8_2_route_drc.rpt; exit 1; }
+
+$(B1_BUILD)/8_b1.def: $(B1_BUILD)/8_2_route.def flow/eco_splice.py
+	python3 flow/eco_splice.py $(B1_BUILD)/8_1_edit.def $(B1_BUILD)/8_2_route.def $(B1_BUILD)/b1_edit.tcl $@
+
+$(B1_BUILD)/8_b1.odb $(B1_BUILD)/8_b1.v $(B1_BUILD)/8_b1_logic.v $(B1_BUILD)/8_b1.spef &: $(B1_BUILD)/8_b1.def flow/eco_b1_final.tcl
+	ECO_DIR=$(B1_BUILD) BUILD_DIR=$(A0_BUILD) LAYOUT_THREADS=$(LAYOUT_THREADS) $(LAYOUT_RUN) flow/eco_b1_final.tcl \
+	  > $(B1_BUILD)/final.log 2>&1 || { tail -20 $(B1_BUILD)/final.log; exit 1; }
+	! grep -E "^\[ERROR" $(B1_BUILD)/final.log
+	grep "Number of violations\|ANT-0002" $(B1_BUILD)/final.log
+	test ! -s $(B1_BUILD)/8_b1_drc.rpt || { head -20 $(B1_BUILD)/8_b1_drc.rpt; exit 1; }
+
+$(B1_BUILD)/vdsp_tile_b1.gds: $(B1_BUILD)/8_b1.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $< $@ > $(B1_BUILD)/gds.log 2>&1 || (tail -20 $(B1_BUILD)/gds.log; exit 1)
+	tail -1 $(B1_BUILD)/gds.log
+
+b1-route: b1-eco
+	$(MAKE) --no-print-directory $(B1_BUILD)/8_b1.odb
+
+b1-gds: b1-route
+	$(MAKE) --no-print-directory $(B1_BUILD)/vdsp_tile_b1.gds
+
+b1-layout: b1-gds
+
+# equivalence of the B1 netlist with the patched RTL by the A0 rule, which reads its netlist as
 # 5_place.v and its hints from synth/. The hints come from the B1 synthesis: with the A0 hints, which
 # describe the old enables of the source registers, the search reached its 20-minute budget without an answer.
 B1_EQUIV_BUILD := $(B1_DIR)/equiv_build
-b1-equiv: b1-synth
-	test -s $(B1_ECO_DIR)/7_route_b1.v || { echo "no changed netlist: run make b1-eco first"; exit 2; }
+b1-equiv: b1-route
 	rm -rf $(B1_EQUIV_BUILD) && mkdir -p $(B1_EQUIV_BUILD)/synth
-	cp $(B1_ECO_DIR)/7_route_b1.v $(B1_EQUIV_BUILD)/5_place.v
+	cp $(B1_BUILD)/8_b1_logic.v $(B1_EQUIV_BUILD)/5_place.v
 	cp -r $(B1_SYNTH_BUILD)/synth/hints $(B1_EQUIV_BUILD)/synth/hints
 	$(MAKE) --no-print-directory equiv BUILD_DIR=$(B1_EQUIV_BUILD) FILE_LIST=$(B1_FILE_LIST) -o $(B1_EQUIV_BUILD)/5_place.v
+
+# hand-off views of the B1 layout, as for A0
+.PHONY: views-b1 own-checks-b1
+views-b1: b1-gds
+	$(call stepping_views,$(B1_BUILD),8_b1,$(B1_BUILD)/vdsp_tile_b1.gds)
+
+# the own checks on the B1 layout and the patched sources, with the comparison against A0
+B1_CHECK_DIR := $(CHECK_DIR)/b1
+B1_OWN_CHECKS = b1-xprop b1-latency b1-spares b1-gates b1-layers
+own-checks-b1:
+	status=0; \
+	for check in check-scan check-vt check-power; do \
+	  $(MAKE) --no-print-directory $$check CHECK_NETLIST=$(B1_BUILD)/8_b1.v CHECK_DEF=$(B1_BUILD)/8_b1.def \
+	    CHECK_SPEF=$(B1_BUILD)/8_b1.spef CHECK_DIR=$(B1_CHECK_DIR) CHECK_PLUSARGS=+stepping=b1 || status=1; \
+	done; \
+	for check in $(B1_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
