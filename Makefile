@@ -7,7 +7,7 @@ CHECK_DIR = build/checks
 
 .PHONY: bumps picture all synth floorplan pdn place early check check-floorplan check-spares check-bad equiv ci model clean review \
   own-checks own-checks-bad check-scan xprop check-vt check-power check-latency \
-  cts route gds views view-corner signoff picture-routed clock-report clock-report-corner
+  cts route gds views views-a0 view-corner signoff picture-routed clock-report clock-report-corner
 .DELETE_ON_ERROR:
 
 all: place
@@ -15,6 +15,8 @@ all: place
 include tools/tools.mk
 -include mk/model.mk
 include mk/b1.mk
+include mk/b1_function.mk
+include mk/b1_compare.mk
 include mk/picture.mk
 
 synth: $(BUILD_DIR)/synth/vdsp_tile.v
@@ -126,7 +128,8 @@ check-vt:
 
 check-power: $(CELL_MODELS)
 	python3 scripts/check_power.py $(CHECK_NETLIST) $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
-	  $(NETLIST_MODELS) --simulator "$(NETLIST_ACTIVITY)" --threads $(CHECK_THREADS) --work $(CHECK_DIR)/power
+	  $(NETLIST_MODELS) --simulator "$(NETLIST_ACTIVITY)" --threads $(CHECK_THREADS) --work $(CHECK_DIR)/power \
+	  $(if $(CHECK_PLUSARGS),--plusargs "$(CHECK_PLUSARGS)")
 
 check-latency:
 	python3 scripts/check_latency.py --simulator "$(RTL_SIM)" --work $(CHECK_DIR)/latency
@@ -156,21 +159,28 @@ own-checks-bad: $(CELL_MODELS)
 	python3 scripts/check_latency.py --root $(CHECK_DIR)/bad/latency --simulator "$(RTL_SIM)" \
 	  --work $(CHECK_DIR)/bad/latency/run; test $$? -eq 1
 
-# hand-off views; each corner's Liberty comes from a session of its own, and from constraints without
-# the outside driver, which would otherwise be counted into every arc
-VIEWS = $(BUILD_DIR)/views
-views: $(BUILD_DIR)/vdsp_tile.gds $(BUILD_DIR)/7_route.odb flow/views.tcl
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/sdc
-	cp constraints/vdsp_tile.func.sdc $(VIEWS)/sdc/
-	grep -v "^set_driving_cell" constraints/vdsp_tile.ports.sdc > $(VIEWS)/sdc/vdsp_tile.ports.sdc
+# hand-off views of each stepping; each corner's Liberty comes from a session of its own, and from
+# constraints without the outside driver, which would otherwise be counted into every arc
+views: views-a0 views-b1
+
+# views of one routed database: $(1) its folder, $(2) the stage that names its database and parasitics,
+# $(3) its GDS
+define stepping_views
+	rm -rf $(1)/views && mkdir -p $(1)/views/sdc
+	cp constraints/vdsp_tile.func.sdc constraints/vdsp_tile.shift.sdc $(1)/views/sdc/
+	grep -v "^set_driving_cell" constraints/vdsp_tile.ports.sdc > $(1)/views/sdc/vdsp_tile.ports.sdc
 	for corner in slow fast; do \
-	  LAYOUT_CORNER=$$corner $(MAKE) --no-print-directory view-corner || exit 1; \
+	  LAYOUT_CORNER=$$corner VIEWS_STAGE=$(2) $(MAKE) --no-print-directory view-corner BUILD_DIR=$(1) || exit 1; \
 	done
-	cp $(BUILD_DIR)/vdsp_tile.gds $(VIEWS)/
+	cp $(3) $(1)/views/
 
 	# the platform has one set of extraction rules, so one SPEF serves both corners
-	cp $(BUILD_DIR)/7_route.spef $(VIEWS)/vdsp_tile.spef
-	ls $(VIEWS)
+	cp $(1)/$(2).spef $(1)/views/vdsp_tile.spef
+	ls $(1)/views
+endef
+
+views-a0: $(BUILD_DIR)/vdsp_tile.gds $(BUILD_DIR)/7_route.odb flow/views.tcl
+	$(call stepping_views,$(BUILD_DIR),7_route,$(BUILD_DIR)/vdsp_tile.gds)
 
 view-corner:
 	$(call layout_stage,views)
@@ -188,11 +198,14 @@ clock-report-corner:
 	sed -n "s/^clock_report: //p" $(BUILD_DIR)/clock_report.log > $(BUILD_DIR)/clock_report_$(LAYOUT_CORNER).txt
 	cat $(BUILD_DIR)/clock_report_$(LAYOUT_CORNER).txt
 
-# every level from a clean checkout to GDS, the whole sign-off run, then the project's own checks on the
-# final layout; both run before the target fails
+# both steppings from a clean checkout to GDS, the whole sign-off run of each, then the project's own checks
+# on each final layout; every part runs before the target fails
+SIGNOFF_CONFIG_B1 = signoff/vdsp_tile_b1.toml
 signoff: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(BUILD_DIR)/7_route.v CHECK_DEF=$(BUILD_DIR)/7_route.def \
 	  CHECK_SPEF=$(BUILD_DIR)/7_route.spef || status=1; \
+	signoff run $(SIGNOFF_CONFIG_B1) -D build=$(BUILD_DIR) || status=1; \
+	$(MAKE) --no-print-directory own-checks-b1 || status=1; \
 	exit $$status

@@ -1,5 +1,5 @@
 source flow/corners.tcl
-set stage_in 7_route
+set stage_in [expr {[info exists ::env(VIEWS_STAGE)] ? $::env(VIEWS_STAGE) : "7_route"}]
 set ::clock_tree_built 1
 read_db $build/$stage_in.odb
 set views $build/views
@@ -8,7 +8,7 @@ set corner [lindex $corners 0]
 # the outside drivers stay out of the model, or every arc carries the driver of the clock port
 read_sdc $views/sdc/vdsp_tile.func.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/7_route.spef
+read_spef $build/$stage_in.spef
 write_timing_model -corner $corner -library_name vdsp_tile_$corner $views/vdsp_tile_$corner.lib
 
 # the corner-free views once, from the slow session

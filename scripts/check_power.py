@@ -301,7 +301,7 @@ def check(arguments):
     for test in RUNS:
         raw = os.path.join(folder, f"{test}.saif")
         command = simulator_command(arguments.simulator, files, "vdsp_tile_tb", activity=raw,
-                                    scope="vdsp_tile_tb.dut", start=WINDOW_START_PS) + f" +test={test}"
+                                    scope="vdsp_tile_tb.dut", start=WINDOW_START_PS) + f" +test={test} {arguments.plusargs}"
         code, text = run(command, os.path.join(folder, f"{test}.log"), arguments.timeout, cwd=ROOT)
         if code != 0 or "BENCH PASS" not in text:
             raise CannotRun(f"the gate-level {test} run did not pass its bench (exit {code}), see {folder}/{test}.log")
@@ -379,6 +379,7 @@ def main():
     parser.add_argument("--work", default="build/checks/power")
     parser.add_argument("--threads", type=int, default=4, help="timer runs side by side")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--plusargs", default="", help="more bench arguments, such as the stepping")
     arguments = parser.parse_args()
     os.makedirs(arguments.libraries, exist_ok=True)
     arguments.libraries = os.path.abspath(arguments.libraries)
