@@ -160,7 +160,25 @@ b1-route: b1-eco
 b1-gds: b1-route
 	$(MAKE) --no-print-directory $(B1_BUILD)/vdsp_tile_b1.gds
 
-b1-layout: b1-gds
+# the changed paths on the extracted B1 wires, one mode and corner a session
+B1_PATHS := $(foreach mode,func shift,$(foreach corner,slow fast,$(B1_BUILD)/8_b1_paths_$(mode)_$(corner).txt))
+$(B1_PATHS) &: $(B1_BUILD)/8_b1.odb $(B1_BUILD)/8_b1.spef flow/eco_b1_timing.tcl
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    ECO_DIR=$(B1_BUILD) ECO_MODE=$$mode LAYOUT_CORNER=$$corner BUILD_DIR=$(A0_BUILD) LAYOUT_THREADS=4 \
+	      $(LAYOUT_RUN) flow/eco_b1_timing.tcl > $(B1_BUILD)/paths_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(B1_BUILD)/paths_$${mode}_$$corner.log; exit 1; }; \
+	    ! grep -E "^\[ERROR|^\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matches nothing|no match)" \
+	      $(B1_BUILD)/paths_$${mode}_$$corner.log || exit 1; \
+	    grep "^eco:" $(B1_BUILD)/paths_$${mode}_$$corner.log; \
+	  done; \
+	done
+
+.PHONY: b1-timing
+b1-timing: b1-route
+	$(MAKE) --no-print-directory $(B1_PATHS)
+
+b1-layout: b1-gds b1-timing
 
 # equivalence of the B1 netlist with the patched RTL by the A0 rule, which reads its netlist as
 # 5_place.v and its hints from synth/. The hints come from the B1 synthesis: with the A0 hints, which
@@ -174,7 +192,7 @@ b1-equiv: b1-route
 
 # hand-off views of the B1 layout, as for A0
 .PHONY: views-b1 own-checks-b1
-views-b1: b1-gds
+views-b1: b1-layout
 	$(call stepping_views,$(B1_BUILD),8_b1,$(B1_BUILD)/vdsp_tile_b1.gds)
 
 # the own checks on the B1 layout and the patched sources, with the comparison against A0
