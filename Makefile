@@ -80,6 +80,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci
 	$(MAKE) review
 	$(MAKE) b1-bench b1-a0-bench b1-fault-bench
+	signoff run $(SIGNOFF_CONFIG_B1) --only lock,design,bench -j 6 --out build/signoff/ci_b1
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) early
