@@ -217,3 +217,72 @@ change logic that no bench run can reach, and are listed here as weaknesses.
        (``vdsp_cmac``)
      - the register copies the product's valid bit, which is reset, so it is
        0 from the second reset cycle on, and every reset lasts at least four
+
+B1 stepping
+-----------
+
+``make own-checks-b1`` runs the same checks on the B1 layout and the patched
+RTL, and adds three that compare B1 with A0. The scan, SLVT and idle-power
+checks take ``8_b1.v``, ``8_b1.def`` and ``8_b1.spef`` of the B1 folder, and
+the idle-power benches run with ``+stepping=b1``. The four-state reset and
+the lane latency run on the patched copy of the sources (``make b1-xprop
+b1-latency``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target
+     - limit
+     - bad input
+   * - ``layers`` (``make b1-layers``)
+     - B1 differs from A0 only on V1 and above
+     - every layer through M1 and every cell instance equal, by flattened
+       XOR of each layer and datatype
+     - the A0 GDS with one cell moved by a site, and with an M1 rectangle
+       added; a copy with an M2 rectangle added must pass with M2 listed
+       (``tests/cases/gds_moved_cell.py``)
+   * - ``gates`` (``make b1-gates``)
+     - each change within 30 spare gates, no cell added, moved or removed
+     - 30 gates a change, by the registers and clock gates each spare feeds
+     - the B1 netlist with a buffer added, and with a spare renamed
+       (``tests/cases/bad_eco_netlist.py``)
+   * - spares left (``make b1-spares``)
+     - the unused spares still meet 2% and 25 um
+     - 2%, 25 um
+     - the B1 netlist with every spare taken off its tie net
+
+``make b1-compare-bad`` runs these on their bad inputs and expects exit 1.
+The layer comparison also stands in for the M1 item of the sign-off
+command's frozen check, which files each V1 via under M1 (``runs/b1.rst``).
+
+On the B1 layout built from ``route_h`` every check passes: 16 chains of 632
+to 633 flops, no unknown control output, 6.3% SLVT, 57.6% utilization,
+idle power 8.3% at TT (12.8% at SS), 14 cycles of lane latency, 25 and 3
+gates, 2.55% of spares left with a group within 22.4 um, and differences on
+V1 to M7 only.
+
+On the patched RTL the mutant check draws the same mutants as on A0. It
+catches all 30 general mutants and 17 of the 20 control mutants, one of them
+proved equivalent. The test enable of ``u_gate_sin`` is set aside there. The
+link's spare register and the reset of ``sum_valid_q`` survive for the
+reasons above, and one more control mutant survives on B1 only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no run reaches it
+   * - the CORDIC writer keeps its active flag for a twiddle destination
+       (``vdsp_wxbar``, ``gen_writer[3].active_q``)
+     - the dispatcher rejects with code 2 every command that writes the
+       twiddle set unless it comes from stream in, so the CORDIC writer never
+       starts on one and the flag never differs. The sign-off command proves
+       this mutant equivalent on A0, but on the patched RTL its proof does
+       not finish in time and it is counted as a survivor
+
+The mutant that loads CORDIC's skid register while it is full survived on
+the patched RTL at first, because under the B1 release the chain run's
+random stalls no longer fill that register with distinct values. A B1 case
+now streams 64 square roots from CORDIC into a stream out that holds its last
+16 beats for 300 cycles, and catches it.

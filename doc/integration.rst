@@ -158,9 +158,12 @@ every gate passes the clock. The hold margin in shift at the fast corner is
 Hand-off views
 --------------
 
-``make views`` builds the views from a clean checkout, through routing. A
-second build from the same sources gave the same DEF and netlist, byte for
-byte.
+``make views`` builds the views of both steppings from a clean checkout,
+through routing and the B1 change. Those of A0 are in
+``build/vdsp_tile/views/`` and those of B1 in ``build/vdsp_tile/b1/views/``,
+with the same file names except the GDS (``vdsp_tile.gds`` and
+``vdsp_tile_b1.gds``). A second build from the same sources gave the same A0
+DEF and netlist, byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +173,8 @@ byte.
    * - GDS
      - the layout, with the macros merged in
    * - LEF
-     - the abstract, with pins and blockages
+     - the abstract, with pins and blockages; the outline and pins of B1 equal
+       A0's
    * - Liberty
      - timing models at the slow and the fast corner, each written in a
        session of its own, from constraints without the outside drivers
@@ -180,7 +184,8 @@ byte.
      - parasitics extracted from the routed layout, one file for both
        corners, since the platform has one set of extraction rules
    * - SDC
-     - the constraints of ``func`` and ``shift``
+     - the constraints of ``func`` and ``shift``, with the port groups that
+       both read
 
 Steppings
 ---------
@@ -201,16 +206,29 @@ once firmware has validated its release rule.
      - reserved, reads 0
      - sticky saturation flag of the lanes and add/subtract, write 1 to clear
    * - layout
-     -
-     - differs from A0 only on V1 and above
+     - ``route_h``
+     - ``route_h`` with 28 spare gates rewired, the same cells in the same
+       places, and only V1 to M7 changed
    * - outline, pins and LEF
+     - as specified
      - as A0
-     - as A0
-   * - timing and limits
-     -
-     - signed off at the same limits, with its own views
+   * - worst slack, setup at SS and hold at FF
+     - +88.3 ps, +9.1 ps
+     - +88.3 ps, +9.1 ps
+   * - clock insertion at SS, port registers
+     - 254 ps, within 11.2 ps
+     - 254 ps, within 11.4 ps
+   * - sign-off at the same limits
+     - SIGNOFF PASS
+     - every check but one frozen item, a fault of the sign-off command
+       (see the README)
 
 In B1 a command that writes into another command's source banks can issue as
 soon as that command's last read has issued. The results are the same, but a
 later command can then complete first, so completion events may arrive in a
 different order than in A0.
+
+Both steppings have the same ports, pin shapes, clock-tree cells and supply,
+so a tile of either stepping drops into the same place in the SoC. Their
+Liberty views differ only by the B1 change's wires, and the SoC's timing must
+be closed with the views of the stepping it builds.

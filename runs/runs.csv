@@ -15,3 +15,4 @@ route_f,sign-off (whole) PASS,44.4,0.0,9.9,0,0,16057,59265
 route_g,sign-off (whole) PASS,80.2,0.0,9.6,0,0,16040,58764
 route_h,sign-off (whole) PASS,88.3,0.0,9.1,0,0,16007,58640
 b1_ready,B1 mapping on route_h (placement estimate),147.8,0.0,14.7,,,,58640
+b1,B1 metal respin on route_h (whole sign-off; frozen M1 item open),88.3,0.0,9.1,0,0,16007,58640

@@ -1,0 +1,272 @@
+B1 metal respin on ``route_h`` (``b1``)
+=======================================
+
+B1 is built from the routed A0 database ``route_h`` by the scripted stages
+of ``mk/b1.mk``, with the mapping of ``runs/b1_ready.rst`` and no change to
+it. The figures below come from ``make b1-layout b1-equiv own-checks-b1
+BUILD_DIR=build/route_h`` at commit ``63dcd49`` and from the whole B1
+sign-off run on that build folder, ``signoff run signoff/vdsp_tile_b1.toml
+-D build=build/route_h``.
+
+Result: the change takes 25 spare gates for the source release and 3 for the
+sticky flag, adds, removes and moves no cell, and differs from A0 only on V1
+and above. The routed netlist is equivalent to the patched RTL, and every
+sign-off check passes but one item of ``frozen``, which counts the new V1
+vias as M1 changes (below).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - writes
+   * - edit of the routed A0 database, placement-estimate timing of the
+       changed pins in each mode and corner, removal of the touched nets'
+       old wires
+     - ``flow/eco_b1.tcl``
+     - ``8_1_edit.def``
+   * - routing of the touched nets alone
+     - ``flow/eco_b1_route.tcl``
+     - ``8_2_route.def``
+   * - those routes put into the edited DEF
+     - ``flow/eco_splice.py``
+     - ``8_b1.def``
+   * - database, netlists, parasitics, DRC and antenna checks
+     - ``flow/eco_b1_final.tcl``
+     - ``8_b1.odb``, ``8_b1.v``, ``8_b1.spef``
+   * - GDS
+     - ``flow/gds.py``
+     - ``vdsp_tile_b1.gds``
+   * - slack of the changed pins on the extracted wires
+     - ``flow/eco_b1_timing.tcl``
+     - ``8_b1_paths_*.txt``
+
+The router moves neighbouring wires when it repairs a net, and wires marked
+fixed do not stop it. The routing stage therefore reads the edited DEF in a
+session of its own and turns the wiring of every other net (60,638 nets)
+into special wires, which the router treats as fixed shapes. It then routes
+the 80 nets whose connections changed (52 touched and 28 new): 2,115 um of
+wire, 2,494 vias, no violation, in 9 s on 8 threads. The splice refuses a
+route that puts a wire on M1 or changes a net's pins, and copies nothing
+else, so every other net keeps A0's wiring exactly. Sign-off counts 80
+rerouted nets. The whole chain from the routed A0 folder takes about three
+minutes.
+
+Layers
+------
+
+``make b1-layers`` (``scripts/compare_layers.py``) compares the A0 and B1
+GDS layer by layer. Every layer through M1 is the same shape for shape, and
+no cell instance was added, removed or moved. M1 holds 31 more shapes in B1,
+which are the M1 landings of new V1 vias, and each lies inside a cell pin, so
+the merged M1 is unchanged. Lines of the report:
+
+.. code-block:: text
+
+   layer type  name             class          A0 shapes  B1 shapes xor polygons  status
+      18    0  V0 drawing       through M1       3831999    3831999            0  same
+      19    0  M1 drawing       through M1       1184363    1184394            0  same
+      19  251  M1 pin           through M1        498165     498165            0  same
+      20    0  M2 drawing       V1 and above      870761     870993          626  differs
+      21    0  V1 drawing       V1 and above     2329203    2329234          529  differs
+      25    0  V2 drawing       V1 and above      348748     348859          895  differs
+      30    0  M3 drawing       V1 and above      621917     622331          610  differs
+      40    0  M4 drawing       V1 and above      249231     249726          412  differs
+      50    0  M5 drawing       V1 and above      144145     144522          196  differs
+      60    0  M6 drawing       V1 and above       58088      58200           84  differs
+      70    0  M7 drawing       V1 and above       22606      22621           33  differs
+      80    0  M8 drawing       V1 and above        4289       4289            0  same
+      90    0  M9 drawing       V1 and above        1950       1950            0  same
+   layers: PASS every layer through M1 and every cell instance match, 12 layers of V1
+   and above differ
+
+The layers under M1 (well, fin, gate, active, the implants, LIG, LISD, V0,
+the threshold layers and the cell boundaries) all read ``same``. The check
+fails on a GDS with one cell moved by one site, and on one with an M1
+rectangle added, and passes a copy with an M2 rectangle added, listing M2 as
+differing (``make b1-compare-bad``).
+
+Gates and spares
+----------------
+
+``make b1-gates`` (``eco/count_gates.py``) takes the gates of each change
+from the difference of the A0 and B1 netlists, and ``make b1-spares`` gives
+the spares that remain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - spare gates
+     - cells
+     - groups
+   * - source release at the last read
+     - 25 (limit 30)
+     - 7 BUFx2, 10 INVx1, 6 NAND2x1, 2 NOR2x1
+     - 6, 7
+   * - sticky saturation flag
+     - 3 (limit 30)
+     - 1 AND2x2, 2 AO22x1
+     - 6, 17
+
+Both netlists hold 141,637 cells, with no cell added, removed or retyped and
+no placement changed. Besides the spares' own pins the change moves 49 pins
+of existing cells: six clock-gate enables, thirty register clocks and twelve
+scan inputs for the release, and ``error_q[15]/D`` for the flag. No other
+logic is rewired. No spare flop is used, so every scan chain is as in A0.
+1,974 of the 2,002 spare cells remain, 229.3 um2 or 2.55% of the cell area
+in 22 groups, and every point of the logic area still has a group within
+22.4 um.
+
+Equivalence
+-----------
+
+``make b1-equiv`` proves the routed B1 netlist (fill and taps removed) equal
+to the synthesized patched RTL, in 59 s::
+
+  Verdict: EQUIVALENT (exit 0) ... registers free (not paired one to one),
+  assuming inputs held at constants: scan_en=0; the run starts from a reset
+
+Sign-off's ``equiv`` (against the B1 synthesis) and ``rtl`` (against the
+patched RTL) pass as well.
+
+Sign-off
+--------
+
+The whole run passed 28 checks, with ``antenna``, ``rebuilt``, ``levels``
+and ``faults`` not applicable, and failed two. ``record`` had no row for
+``vdsp_tile-b1`` yet, and a ``--record`` run of the checks that give its
+figures added them to ``runs/signoff.csv``. ``frozen`` passed placement,
+base layers, outline, pins and ports, and failed its M1 item:
+
+.. code-block:: text
+
+   FAIL  frozen       5 of 6 items passed, 336 s
+           fail layer/M1: 76 changes: _1658_ (VIA12 new at 54.297 85.167), _1660_ (VIA12 new
+           at 54.189 85.275), b1_release_enable_0 (VIA12 new at 102.033 119.259), ...
+
+Each listed change is a V1 via (``VIA12``), which the check files under M1
+because its DEF statement starts on that layer. The merged M1 is unchanged
+(above), and a change that joins a spare cell's M1 pins needs a new V1 cut on
+each of them, so no metal-only B1 can pass the item as the check reads it.
+It stays open in ``signoff/pending`` with a reason that starts with
+``tool:``, and the layer comparison stands in for it. B1 is therefore not
+signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A0 ``route_h``
+     - B1
+   * - setup, slow corner
+     - +88.3 ps
+     - +88.3 ps
+   * - hold, fast corner
+     - +9.1 ps
+     - +9.1 ps
+   * - shift setup, slow corner
+     - +5.44 ns
+     - +5.44 ns
+   * - register skew, port registers (SS)
+     - 26.0 ps, 11.2 ps
+     - 26.0 ps, 11.4 ps
+   * - synthesized cells
+     - 51,477
+     - 51,467 (the patched RTL)
+   * - placed cells, utilization
+     - 58,640, 58.1%
+     - 58,640, 58.1%
+   * - routed wire
+     - 509,393 um
+     - 510,483 um
+   * - power, workload at TT
+     - 119.2 mW
+     - 119.2 mW
+   * - static IR drop
+     - 1.06% VDD, 1.08% VSS
+     - 1.08% worst net
+   * - DRC
+     - 0
+     - 0
+   * - coverage
+     - 99.5% lines, 99.3% branches
+     - 99.5% lines, 99.3% branches
+   * - mutants, general and control
+     - 29 of 30, 18 of 20
+     - 30 of 30, 17 of 20
+
+The worst paths of each mode and corner are those of A0, since none runs
+through the change. On the extracted B1 wires (``make b1-timing``) the
+changed pins give, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - func SS setup / hold
+     - func FF setup / hold
+     - shift FF hold
+   * - clock-gate enables
+     - 78.6 / 216.8
+     - 584.3 / 94.1
+     - 94.1
+   * - delayed scan inputs
+     - 937.1 / 59.2
+     - 1,044.7 / 17.6
+     - 17.8
+   * - flag register
+     - 478.1 / 127.5
+     - 828.2 / 51.0
+     - 51.0
+   * - moved registers, in / out
+     - 165.0 / 174.5, 78.6 / 60.1
+     - 629.3 / 87.6, 583.0 / 22.3
+     - 87.6, 22.3
+
+The delayed scan hops keep 17.6 ps of hold at the fast corner, so the delays
+placed for them hold after extraction. The worst changed setup path, 78.6 ps
+in this session, runs from a moved ``source_q[1]`` register through the two
+spare gates of the stream-in enable to its clock gate, which had 204 ps in A0.
+Sign-off's worst setup of the design is 88.3 ps, so its own timing of that
+path is at least that.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift (``check-scan`` on ``8_b1.v``)
+     - 16 chains of 632 to 633 flops, all shift
+   * - four-state reset (``b1-xprop``, patched RTL)
+     - no unknown control output
+   * - SLVT share (``check-vt``)
+     - 6.3%
+   * - idle power (``check-power``, benches with ``+stepping=b1``)
+     - 8.3% at TT, 12.8% at SS
+   * - lane latency (``b1-latency``, patched RTL)
+     - 14 cycles
+   * - spares left (``b1-spares``)
+     - 2.55%, a group within 22.4 um
+   * - gates per change (``b1-gates``)
+     - 25 and 3, within 30
+   * - layers (``b1-layers``)
+     - differ only on V1 and above
+
+Not checked or open
+-------------------
+
+* The frozen check's M1 item, as above.
+* The layout sessions of the B1 stages leave whole-design timing to sign-off.
+  A session that reads the routed DEF takes a reference pin far from the
+  mean clock arrival for the port budgets, and read -21 ps of hold on
+  scan-input ports in A0 as in B1, where sign-off reads +9.1 ps. The changed
+  paths run between registers and clock gates, so their figures above do not
+  depend on the budgets.
+* The SRAM paths rest on the typical-only macro model, as in A0.
