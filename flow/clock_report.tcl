@@ -1,9 +1,9 @@
 # insertion delay and skew of each clock branch of the routed block, at the corner of LAYOUT_CORNER
 source flow/corners.tcl
-set stage_in 7_route
+set stage_in [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "7_route"}]
 set ::clock_tree_built 1
 source flow/read_stage.tcl
-read_spef $build/7_route.spef
+read_spef $build/$stage_in.spef
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]

@@ -206,3 +206,10 @@ own-checks-b1:
 	done; \
 	for check in $(B1_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
+
+# clock branches and hold buffers of the B1 layout, as for A0
+.PHONY: b1-clock-report
+b1-clock-report: b1-route
+	for corner in slow fast; do \
+	  LAYOUT_CORNER=$$corner REPORT_STAGE=8_b1 $(MAKE) --no-print-directory clock-report-corner BUILD_DIR=$(B1_BUILD) || exit 1; \
+	done

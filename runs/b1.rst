@@ -234,6 +234,26 @@ spare gates of the stream-in enable to its clock gate, which had 204 ps in A0.
 Sign-off's worst setup of the design is 88.3 ps, so its own timing of that
 path is at least that.
 
+Clock tree and idle power
+-------------------------
+
+The clock tree's cells and wires are A0's. Thirty ``source_q`` flops moved
+from one leaf gate of the dispatcher to another on the same branch, so the
+arrivals moved by fractions of a picosecond (``make b1-clock-report``, slow
+corner, ps)::
+
+  corner slow, mean clk register arrival 253.1 ps over 9950 registers   (A0 252.9)
+  branch            sinks      min     mean      max   spread mean-all
+  root               2256    241.3    251.6    263.2     22.0     -1.5   (A0 251.0, -2.0)
+  u_gate_xbar        2962    249.3    260.5    268.5     19.2      7.4
+  sram_spine           20    184.4    194.6    203.7     19.3    -58.5
+
+The 888 hold buffers are A0's and serve the same endpoints. The idle-power
+breakdown (``idle_breakdown.csv`` of ``check-power``) equals A0's within its
+rounding: the ungated root tree takes 0.58 mW at TT (5.16 points of the
+8.3%), the ``lite_clk`` branch 0.05 mW and the registers on the root 0.09 mW,
+and every unit branch, the crossbar branch and the SRAM spine stay closed.
+
 Own checks
 ----------
 

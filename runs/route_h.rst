@@ -506,6 +506,39 @@ of an empty queue, 0.295 mW, and the 154 spare flops with 23 root buffers
 that fed only them took 0.28 mW. With the queue change alone the figure was
 12.6% in a trial build, whose tree came out deeper, and 8.3% with both.
 
+Spare cells
+-----------
+
+``scripts/check_spares.py`` on the routed DEF::
+
+  spares: 22 groups, 232.2 um2 of 8984.5 um2 of cells (2.58 %)
+  spares: largest distance from the logic area to a group 22.4 um, at (94.2, 2.2)
+
+Each of the 22 groups holds seven rows of the same thirteen LVT cells, 91
+cells in all, with one tie cell that holds every input low. The flops are on
+the scan chains and take the crossbar gate's clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - a group
+     - in all
+   * - ``SDFHx1`` (scan flop)
+     - 7
+     - 154
+   * - ``NAND2x1``, ``NOR2x1``, ``INVx1``
+     - 14 each
+     - 308 each
+   * - ``AND2x2``, ``OR2x2``, ``XOR2x1``, ``AO22x1``, ``OA22x2``, ``BUFx2``
+     - 7 each
+     - 154 each
+   * - ``TIELOx1``
+     - 1
+     - 22
+
+The B1 respin takes 28 of them from groups 6, 7 and 17 (``runs/b1.rst``).
+
 Not checked
 -----------
 
