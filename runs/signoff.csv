@@ -12,3 +12,16 @@ vdsp_tile,setup_slack_ns,0.08832
 vdsp_tile,synth_cells,51477
 vdsp_tile,timed_endpoints,43570
 vdsp_tile,wire_length_um,509393
+vdsp_tile-b1,bench_fft1024_cycles,2646
+vdsp_tile-b1,cell_area_um2,8984.52
+vdsp_tile-b1,core_area_um2,27776.6
+vdsp_tile-b1,die_area_um2,29265
+vdsp_tile-b1,excepted_endpoints,0
+vdsp_tile-b1,exceptions,2
+vdsp_tile-b1,hold_slack_ns,0.009146
+vdsp_tile-b1,period_ns,1.176
+vdsp_tile-b1,power_mw,119.187
+vdsp_tile-b1,setup_slack_ns,0.08832
+vdsp_tile-b1,synth_cells,51467
+vdsp_tile-b1,timed_endpoints,43570
+vdsp_tile-b1,wire_length_um,510483
