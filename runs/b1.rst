@@ -55,6 +55,13 @@ else, so every other net keeps A0's wiring exactly. Sign-off counts 80
 rerouted nets. The whole chain from the routed A0 folder takes about three
 minutes.
 
+.. figure:: ../doc/images/vdsp_tile_b1_change.png
+
+   The 80 rerouted nets by layer, the 28 spares taken (black) and the
+   registers and clock gates rewired (yellow), drawn from ``8_b1.def`` by
+   ``make picture-b1``. The longest runs are existing nets that gained a
+   spare gate as a load and were routed again whole (``net3532``, 92.5 um).
+
 Layers
 ------
 
