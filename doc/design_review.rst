@@ -240,9 +240,12 @@ back, and failed there (``make review``, patches in ``tests/cases``).
        and ``test=chain`` with stream out stalled after its last reads while
        stream in to the same banks, and to the twiddle set, waits behind it.
        The assertion fires when a reader ignores the room
-       (``read_without_room.patch``). The B1 runs of the same cases are in
-       the specification's test plan for B1, which is not built yet.
-     - met in A0
+       (``read_without_room.patch``). Under ``+stepping=b1`` the chain run
+       adds the B1 cases (a writer issued after the last read, the twiddle
+       set held to completion), in ``make b1-bench`` and in the B1
+       sign-off's bench. A B1 copy that frees the twiddle set with the
+       source banks fails them (``make b1-fault-bench``).
+     - met in A0 and B1
    * - DR-17
      - The plan's claim that strides that are multiples of eight fall in
        different banks is false. With eight banks, elements 0 and 72 both lie
