@@ -6,7 +6,9 @@ of ``mk/b1.mk``, with the mapping of ``runs/b1_ready.rst`` and no change to
 it. The figures below come from ``make b1-layout b1-equiv own-checks-b1
 BUILD_DIR=build/route_h`` at commit ``63dcd49`` and from the whole B1
 sign-off run on that build folder, ``signoff run signoff/vdsp_tile_b1.toml
--D build=build/route_h``.
+-D build=build/route_h``. ``make signoff`` on a clean checkout at commit
+``bd74e93`` then built the same B1 DEF byte for byte and gave the same
+results (``runs/release_1_0.rst``).
 
 Result: the change takes 25 spare gates for the source release and 3 for the
 sticky flag, adds, removes and moves no cell, and differs from A0 only on V1
@@ -181,6 +183,10 @@ signed off.
    * - register skew, port registers (SS)
      - 26.0 ps, 11.2 ps
      - 26.0 ps, 11.4 ps
+   * - clock slew at the registers, TT (limit 60 ps)
+     - 34.8 ps
+     - 45.1 ps, at the six source-only clock gates that now drive sixteen
+       flops each
    * - synthesized cells
      - 51,477
      - 51,467 (the patched RTL)

@@ -16,3 +16,4 @@ route_g,sign-off (whole) PASS,80.2,0.0,9.6,0,0,16040,58764
 route_h,sign-off (whole) PASS,88.3,0.0,9.1,0,0,16007,58640
 b1_ready,B1 mapping on route_h (placement estimate),147.8,0.0,14.7,,,,58640
 b1,B1 metal respin on route_h (whole sign-off; frozen M1 item open),88.3,0.0,9.1,0,0,16007,58640
+release_1_0,make signoff (clean) A0 PASS; B1 OPEN (frozen M1 item),88.3,0.0,9.1,0,0,16007,58640

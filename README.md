@@ -11,41 +11,67 @@ block is hardened flat as one level.
 
 ![floorplan as built: SRAMs by name, cells coloured by unit, spare groups and pins](doc/images/vdsp_tile_floorplan.png)
 
-The picture is drawn from the routed layout by `make picture-floorplan`; the
-routed wiring is in `doc/images/vdsp_tile_routed.png`.
+The picture is drawn from the routed layout by `make picture-floorplan`. The
+routed wiring is in `doc/images/vdsp_tile_routed.png`, and the B1 change
+(rerouted nets, spares taken) in `doc/images/vdsp_tile_b1_change.png`.
 
 ## Targets and results
 
-Figures of the routed A0 layout `route_h`, built by `make signoff` from commit
-`cefff54` with an empty build folder (`runs/route_h.rst`), from the whole
-sign-off run and the project's own checks. Figures that rest on the
-typical-only SRAM model are estimates.
+Two steppings are delivered. A0 is the routed layout `route_h`; B1 is a
+metal-only respin of it that frees a command's source banks at its last read
+and adds a sticky saturation flag in `ERROR` bit 15. The figures come from
+`make signoff` with an empty build folder at commit `bd74e93`, which rebuilt
+both and ran both sign-offs and the own checks (`runs/route_h.rst`,
+`runs/b1.rst`). Figures that rest on the typical-only SRAM model are
+estimates.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| core clock, slow corner (SS 0.63 V 100 C) | 1,176 ps | setup slack +88.3 ps; hold +9.1 ps (fast) | sign-off `slack` |
-| shift mode | 10 ns | setup +5.44 ns, hold +9.1 ps (fast) | sign-off `slack` |
-| 1,024-point FFT at two lanes | at most 2,660 cycles | 2,646 cycles | bench `test=workload` |
-| lane latency | at most 15 cycles | 14 cycles | `make check-latency` |
-| cells | about 50,000 (at most 100,000) | 51,477 synthesized, 58,640 placed | sign-off `size`, `placement` |
-| outline | die at most 29,300 um2 | die 208.44 x 140.40 um (29,265 um2), core 204.12 x 136.08 um, 58.1% routed | sign-off `goals`, `placement` |
-| static IR drop, SRAMs at 3 mW | at most 3% | 1.06% VDD, 1.08% VSS, from the bump sites | sign-off `ir` |
-| SLVT share | at most 25% of cells | 6.3% | `make check-vt` |
-| idle standard-cell power | at most 15% of workload | 8.3% at TT (12.8% at SS) | `make check-power` |
-| spare cells | at least 2%, a group within 25 um | 2.58%, 22.4 um | `scripts/check_spares.py` |
-| scan | 16 chains within 10% | 632 to 633 flops, all shift | `make check-scan` |
-| port registers | 5% of the period (sign-off), 30 ps (plan) | 11.2 ps at SS, 6.8 ps at TT, 4.8 ps at FF | sign-off `clocks` |
-| SRAM clocks | about 60 ps ahead of the registers (plan) | 49 to 68 ps ahead at SS, no hold buffer on a macro input | `make clock-report` |
-| power (workload, TT) | | 119.2 mW, 108.1 mW of it SRAM (estimate) | sign-off `power` |
-| coverage, mutants | 90%, 85% and 70% | 99.5% lines, 99.3% branches; 29 of 30, 18 of 20 | sign-off `coverage`, `mutants` |
+| target | limit | A0 | B1 | source |
+|---|---|---|---|---|
+| core clock, slow corner (SS 0.63 V 100 C) | 1,176 ps | setup +88.3 ps, hold +9.1 ps (fast) | the same | sign-off `slack` |
+| shift mode | 10 ns | setup +5.44 ns, hold +9.1 ps (fast) | the same | sign-off `slack` |
+| 1,024-point FFT at two lanes | at most 2,660 cycles | 2,646 cycles | 2,646 cycles | bench `test=workload` |
+| lane latency | at most 15 cycles | 14 cycles | 14 cycles | `make check-latency`, `b1-latency` |
+| cells | about 50,000 (at most 100,000) | 51,477 synthesized, 58,640 placed | 51,467 synthesized (patched RTL), 58,640 placed | sign-off `size`, `placement` |
+| outline | die at most 29,300 um2 | 208.44 x 140.40 um (29,265 um2), 58.1% | the same | sign-off `goals`, `placement` |
+| static IR drop, SRAMs at 3 mW | at most 3% | 1.08% worst rail | 1.08% worst rail | sign-off `ir` |
+| SLVT share | at most 25% of cells | 6.3% | 6.3% | `make check-vt` |
+| idle standard-cell power | at most 15% of workload | 8.3% at TT (12.8% at SS) | 8.3% at TT (12.8% at SS) | `make check-power` |
+| spare cells | at least 2%, a group within 25 um | 2.58%, 22.4 um | 2.55% left, 22.4 um | `scripts/check_spares.py` |
+| scan | 16 chains within 10% | 632 to 633 flops, all shift | the same | `make check-scan` |
+| port registers | 5% of the period | 11.2 ps at SS | 11.4 ps at SS | sign-off `clocks` |
+| clock slew at the registers, TT | at most 60 ps | 34.8 ps | 45.1 ps (the six source-only gates of the change) | sign-off `clocks` |
+| power (workload, TT) | | 119.2 mW, 108.1 mW of it SRAM (estimate) | the same | sign-off `power` |
+| coverage, mutants | 90%, 85% and 70% | 99.5% lines, 99.3% branches; 29 of 30, 18 of 20 | 99.5%, 99.3%; 30 of 30, 17 of 20 | sign-off `coverage`, `mutants` |
+| B1 change | at most 30 spare gates each, no cell added, moved or removed | | 25 and 3 gates, 141,637 cells placed as in A0 | `make b1-gates` |
+| B1 layers | only V1 and above differ | | V1 to M7 differ, every layer through M1 equal | `make b1-layers` |
+| equivalence | netlist equal to the RTL | equivalent | equivalent to the patched RTL | `make equiv`, `b1-equiv`, sign-off `equiv`, `rtl` |
 
-The whole sign-off run gave SIGNOFF PASS, and every own check passed, so the
-A0 layout is signed off at these targets. The timing report of the hand-off
-(worst paths of each mode and corner, clock branches, hold buffers) is
-`runs/route_h.rst`. The B1 changes were mapped onto A0's spare cells
-before release (`runs/b1_ready.rst`): 25 gates for the source release and 3
-for the sticky flag, no spare flop, no wire on M1 to cut, and the changed
-netlist is equivalent to the patched RTL.
+A0 is signed off: its whole sign-off run gives SIGNOFF PASS and every own
+check passes. **B1 is not signed off.** Its whole run passes every check but
+one item of `frozen`, which files each new V1 via under M1 because its DEF
+statement starts there, and so counts 76 rerouted nets as M1 changes. The
+merged M1 of the B1 GDS equals A0's, so the item stays open in
+`signoff/pending` as a fault of the sign-off command (`tool:`), and the
+layer comparison `make b1-layers` stands in for it. Every own check passes
+on B1.
+
+## Release 1.0
+
+Release 1.0 is built from commit `bd74e93` (`runs/release_1_0.rst`); the
+commits after it change only documents, and add the picture of the B1 change
+with its script. It delivers the A0 database and GDS with
+their timing, idle-power and spare-cell reports (`runs/route_h.rst`), and
+the B1 patch (`eco/b1_rtl.patch`), scripts (`flow/eco_b1*.tcl`,
+`flow/eco_splice.py`), GDS and layer comparison (`runs/b1.rst`). `make views`
+writes the hand-off views of both steppings, and `doc/integration.rst` tells
+chip integration how to use them.
+
+| item | state |
+|---|---|
+| A0 sign-off | SIGNOFF PASS, also with `--release`; every own check passes |
+| B1 sign-off | SIGNOFF OPEN: every check passes but `frozen`, item `layer/M1` (`tool:`), which `--release` fails; every own check passes |
+| surviving mutants | 3 on A0 and on B1, above the bars, each with its reason in `doc/checks.rst` |
+| SRAM timing and power | estimates from the typical-only macro model |
 
 ## Layout of the repository
 
@@ -88,14 +114,15 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | rebuilds everything to GDS and the hand-off views, then runs the whole sign-off and the own checks (outside CI, about 25 minutes) |
-| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC under `build/vdsp_tile/views/` |
+| `make signoff` | rebuilds A0 and B1 to GDS and the hand-off views, then runs the whole sign-off and the own checks of each (outside CI, about 90 minutes) |
+| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of A0 under `build/vdsp_tile/views/` and of B1 under `build/vdsp_tile/b1/views/` |
 | `make own-checks`, `make own-checks-bad` | the project's own checks, and each on its bad input |
 | `make clock-report` | insertion delay and spread of each clock branch at the slow and fast corners, and the hold buffers by the endpoints they serve |
 | `make picture-floorplan`, `make picture-routed` | the pictures in `doc/images/` from the routed layout |
 | `make b1-bench` | the B1 RTL patch (`eco/b1_rtl.patch`) applied to a copy, with the twelve bench runs and the dispatcher unit bench under the B1 rule |
 | `make b1-a0-bench`, `make b1-fault-bench` | the same benches on the A0 RTL and on two faulty B1 copies, where they must fail |
-| `make b1-eco b1-equiv` | the B1 change mapped onto the spare cells of the routed A0 database (`A0_BUILD`, default the build folder), its checks and changed-path timing, and the equivalence of the changed netlist with the patched RTL |
+| `make b1-layout b1-equiv` | the B1 change on the routed A0 database (`A0_BUILD`, default the build folder): the spares rewired, the touched nets rerouted with every other wire held, the B1 database, netlist, SPEF and GDS in `b1/`, the changed paths timed, and the routed netlist proved equal to the patched RTL |
+| `make own-checks-b1`, `make b1-compare-bad` | the own checks on B1 with the layer, gate and spare comparison against A0, and the comparison on its bad inputs |
 | `make review` | bench runs of the cases DR-13 to DR-16 of `doc/design_review.rst`, each also on a copy of the RTL with the fault of its case, where it must fail |
 | `make model` | the Murphi models of the dispatcher (needs the `rumur` package) |
 | `python3 -m model.banks`, `python3 -m model.fft` | the bank-conflict sweep and the FFT checks against numpy; `python3 -m model.banks --any-stride` lists the bank clashes of strides that the command format does not offer, and exits with 1 |
@@ -103,20 +130,16 @@ Other targets:
 ## Status
 
 The RTL is frozen at commit `7788fbc` ("Hold the command queue's head and
-next words while their slots are empty"), which followed the idle-power
-breakdown of the previous layout. A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit. The frozen floorplan
-has a die of 208.44 x 140.40 um (29,265 um2) and a core of 204.12 x 136.08 um
+next words while their slots are empty"). A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit, and a B1
+change goes into `eco/b1_rtl.patch`. The frozen floorplan has a die of
+208.44 x 140.40 um (29,265 um2) and a core of 204.12 x 136.08 um
 (27,777 um2).
-
-The A0 layout `route_h` is final: B1 starts from it and adds no cell.
-The B1 stepping (source release at the last read, sticky saturation flag in
-`ERROR` bit 15) is written as `eco/b1_rtl.patch` and passes its benches, and
-its mapping onto the A0 spares (`make b1-eco b1-equiv`) is proved equivalent.
-Its routed ECO and its own sign-off are not built yet.
 
 Open items:
 
-- three mutants survive (29 of 30 general, 18 of 20 control; the bars pass).
-  No bench run can reach them, and `doc/checks.rst` gives the reason for each;
+- the B1 sign-off's `frozen` item `layer/M1`, a fault of the sign-off
+  command (`signoff/pending`), for which `make b1-layers` stands in;
+- three mutants survive on each stepping, above the bars, and
+  `doc/checks.rst` gives the reason for each;
 - the SRAM timing rests on the typical-only macro model with a derate.
