@@ -48,8 +48,9 @@ Stages
 
 The router moves neighbouring wires when it repairs a net, and wires marked
 fixed do not stop it. The routing stage therefore reads the edited DEF in a
-session of its own and turns the wiring of every other net (60,638 nets)
-into special wires, which the router treats as fixed shapes. It then routes
+session of its own and turns the wiring of every other net (60,636 nets,
+1,312,647 shapes) into special wires, which the router treats as fixed
+shapes. It then routes
 the 80 nets whose connections changed (52 touched and 28 new): 2,115 um of
 wire, 2,494 vias, no violation, in 9 s on 8 threads. The splice refuses a
 route that puts a wire on M1 or changes a net's pins, and copies nothing
