@@ -114,7 +114,7 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | rebuilds A0 and B1 to GDS and the hand-off views, then runs the whole sign-off and the own checks of each (outside CI, about 90 minutes) |
+| `make signoff` | rebuilds A0 and B1 to GDS and the hand-off views, then runs the whole sign-off and the own checks of each (outside CI, about 70 minutes) |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of A0 under `build/vdsp_tile/views/` and of B1 under `build/vdsp_tile/b1/views/` |
 | `make own-checks`, `make own-checks-bad` | the project's own checks, and each on its bad input |
 | `make clock-report` | insertion delay and spread of each clock branch at the slow and fast corners, and the hold buffers by the endpoints they serve |
