@@ -825,9 +825,11 @@ moved or removed, and the layers through M1 are identical to A0, so the B1
 layout differs from A0 only on V1 and above. The A0 RTL and scripts stay as
 they are. The change to the RTL is a patch in ``eco/`` that make applies to a
 copy, and the ECO is a script on the A0 database. Each change is proved
-equivalent to the patched RTL, and B1 is signed off at the same limits, as the
-variant ``stepping = b1`` of the tile's sign-off configuration with its own
-frozen table.
+equivalent to the patched RTL, and B1 is signed off at the same limits by a
+sign-off configuration of its own (``vdsp_tile-b1``). It includes the same
+limits file and freezes placement, base layers, outline, pins, ports and M1
+against the routed A0 design, with no cell added, removed or moved as its
+goals.
 
 Both changes were mapped onto the spares of the final A0 database before its
 release (run ``b1_ready``). The source release takes 25 spare gates, 17 of
@@ -835,7 +837,9 @@ them delays on the scan inputs of the flops that move to the source-only
 clock gates, and the sticky flag takes 3. No spare flop is needed, no touched
 net has a wire on M1, the changed netlist is equivalent to the patched RTL,
 and the changed paths keep at least 147.8 ps of setup at the slow corner and
-14.7 ps of hold at the fast corner at the placement estimate.
+14.7 ps of hold at the fast corner at the placement estimate. On the routed
+and extracted B1 layout (run ``b1``) they keep 78.6 ps of setup and 17.6 ps
+of hold.
 
 The B1 changes are tested on the patched RTL with the runs below, besides
 the twelve runs of the bench, which must pass unchanged.
@@ -860,6 +864,11 @@ the twelve runs of the bench, which must pass unchanged.
      - ``test=chain``
      - stream in waits for the lane group's completion, and every product
        uses the old coefficients
+   * - CORDIC square roots chained into a stream out that holds its last 16
+       beats
+     - ``test=chain``
+     - every output word matches the model while the link and CORDIC's skid
+       register are full
    * - saturation by a lane, by add/subtract, and by neither
      - ``test=units`` and ``test=regs``
      - ``ERROR`` bit 15 is set with the saturating command's completion and
