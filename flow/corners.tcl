@@ -28,3 +28,5 @@ set_thread_count $threads
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+source flow/grade.tcl

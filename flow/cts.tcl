@@ -209,12 +209,12 @@ foreach iterm $macro_pins {
 }
 
 # port budgets now count from the built tree
-read_sdc constraints/vdsp_tile.func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set cells_before [llength [$block getInsts]]
-repair_timing -setup -setup_margin 15
+repair_timing -setup -setup_margin $cts_setup_margin
 
 # shift paths get hold repair too, so the enable is left free for it
 unset_case_analysis [get_ports scan_en]

@@ -2,13 +2,13 @@ source flow/settings.tcl
 
 read_verilog $build/synth/vdsp_tile.v
 link_design vdsp_tile
-read_sdc constraints/vdsp_tile.func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# outline from the synthesized area at 53 % and a width of 1.5 times the height
+# cells and macros
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -19,26 +19,45 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-set utilization 0.53
-set aspect 1.5
 set site_width 0.054
 set row_height 0.270
-set core_height [expr {sqrt($cell_area / $utilization / $aspect)}]
-
-# rows (0.27 um) and the M4 grid of the SRAM pins (0.048 um) meet every 2.16 um, so core edges on that
-# step keep the pins of the flush macros on track, without which the router reaches none of them
 set edge_step 2.16
-set core_height [expr {round($core_height / $edge_step) * $edge_step}]
-set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
 
-# the die margin keeps pins off the macros
-set margin $edge_step
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-source $platform/openRoad/make_tracks.tcl
+# a grade in another's slot takes its die, rows, tracks and pins from that layout's floorplan
+if {$outline_def ne ""} {
+  set source [open $outline_def]
+  set text [read $source]
+  close $source
+  regsub {\nCOMPONENTS .*\nEND COMPONENTS} $text "" text
+  regsub {\nNETS .*\nEND NETS} $text "" text
+  set outline [open $build/outline.def w]
+  puts -nonewline $outline $text
+  close $outline
+  read_def -floorplan_initialize $build/outline.def
+  set core_box [$block getCoreArea]
+  set margin [expr {[$core_box xMin] / double($dbu)}]
+  set core_width [expr {[$core_box dx] / double($dbu)}]
+  set core_height [expr {[$core_box dy] / double($dbu)}]
+} else {
+  # outline from the synthesized area at 53 % and a width of 1.5 times the height
+  set utilization 0.53
+  set aspect 1.5
+  set core_height [expr {sqrt($cell_area / $utilization / $aspect)}]
+
+  # rows (0.27 um) and the M4 grid of the SRAM pins (0.048 um) meet every 2.16 um, so core edges on that
+  # step keep the pins of the flush macros on track, without which the router reaches none of them
+  set core_height [expr {round($core_height / $edge_step) * $edge_step}]
+  set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
+
+  # the die margin keeps pins off the macros
+  set margin $edge_step
+  set die_width [expr {$core_width + 2 * $margin}]
+  set die_height [expr {$core_height + 2 * $margin}]
+  initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  source $platform/openRoad/make_tracks.tcl
+}
 puts "floorplan: cells and macros [format %.1f $cell_area] um2, core [format %.3f $core_width] x [format %.3f $core_height] um"
 
 # facing pairs along each long edge, pins turned into the channel between them
@@ -115,30 +134,32 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # pins by interface, streams west and east in the logic band, control north, scan south
-set band_bottom [expr {$core_bottom + $macro_height + $macro_halo}]
-set band_top [expr {$core_top - $macro_height - $macro_halo}]
-proc port_names {block patterns} {
-  set names {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend names $name
-        break
+if {$outline_def eq ""} {
+  set band_bottom [expr {$core_bottom + $macro_height + $macro_halo}]
+  set band_top [expr {$core_top - $macro_height - $macro_halo}]
+  proc port_names {block patterns} {
+    set names {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          lappend names $name
+          break
+        }
       }
     }
+    return $names
   }
-  return $names
+  set_io_pin_constraint -region left:$band_bottom-$band_top \
+    -pin_names [port_names $block {s_axis_*}]
+  set_io_pin_constraint -region right:$band_bottom-$band_top \
+    -pin_names [port_names $block {m_axis_*}]
+  set_io_pin_constraint -region top:* \
+    -pin_names [port_names $block {cmd_* evt_* s_axil_* clk rst_n lite_rst_n lite_phase}]
+  set_io_pin_constraint -region bottom:* \
+    -pin_names [port_names $block {scan_*}]
+  place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 }
-set_io_pin_constraint -region left:$band_bottom-$band_top \
-  -pin_names [port_names $block {s_axis_*}]
-set_io_pin_constraint -region right:$band_bottom-$band_top \
-  -pin_names [port_names $block {m_axis_*}]
-set_io_pin_constraint -region top:* \
-  -pin_names [port_names $block {cmd_* evt_* s_axil_* clk rst_n lite_rst_n lite_phase}]
-set_io_pin_constraint -region bottom:* \
-  -pin_names [port_names $block {scan_*}]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
 write_db $build/1_floorplan.odb
 write_def $build/1_floorplan.def

@@ -2,17 +2,17 @@ source flow/settings.tcl
 set stage_in 4_spares
 source flow/read_stage.tcl
 
-# the logic band is held to 60 % so that units spread into the channels
-set density 0.60
-
 # a first placement to order the scan chains
-global_placement -density $density -skip_io
+global_placement -density $place_density -skip_io
 source flow/scan_stitch.tcl
 write_db $build/5_1_stitched.odb
 
-global_placement -timing_driven -routability_driven -density $density -skip_initial_place
+global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place
 estimate_parasitics -placement
 repair_design
+if {$place_setup_margin ne ""} {
+  repair_timing -setup -setup_margin $place_setup_margin
+}
 detailed_placement
 check_placement -verbose
 

@@ -17,7 +17,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 40
+repair_timing -setup -setup_margin $route_setup_margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5
 set_case_analysis 0 [get_ports scan_en]
@@ -44,7 +44,7 @@ detailed_route -output_drc $build/route_drc.rpt -verbose 1
 # slew and hold again on the extracted wires, which put some clock pins 20 ps later than the
 # estimates did, then route what changed
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-read_sdc constraints/vdsp_tile.func.sdc
+read_sdc $func_sdc
 foreach scene {slow fast} {
   puts "route: extracted before the hold round, $scene hold [format %.1f [sta::worst_slack -min -scene $scene]] ps"
 }
@@ -73,7 +73,7 @@ write_verilog $build/7_route.v
 # timing on the extracted wires, each corner on its own
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/7_route.spef
-read_sdc constraints/vdsp_tile.func.sdc
+read_sdc $func_sdc
 foreach scene {slow fast} {
   report_checks -scene $scene -path_delay max -group_path_count 10 -format full_clock_expanded > $build/route_setup_$scene.rpt
   report_checks -scene $scene -path_delay min -group_path_count 10 -format full_clock_expanded > $build/route_hold_$scene.rpt

@@ -27,3 +27,5 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 # signals route on M2 to M7, below the M8 and M9 supply mesh
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+source flow/grade.tcl

@@ -6,7 +6,7 @@ set views $build/views
 set corner [lindex $corners 0]
 
 # the outside drivers stay out of the model, or every arc carries the driver of the clock port
-read_sdc $views/sdc/vdsp_tile.func.sdc
+read_sdc $views/sdc/[file tail $func_sdc]
 set_propagated_clock [all_clocks]
 read_spef $build/$stage_in.spef
 write_timing_model -corner $corner -library_name vdsp_tile_$corner $views/vdsp_tile_$corner.lib

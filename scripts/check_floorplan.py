@@ -42,7 +42,7 @@ def fail(message):
 
 def setting(path, name):
     with open(os.path.join(ROOT, path)) as script:
-        match = re.search(rf"^set {name} (\S+)", script.read(), re.M)
+        match = re.search(rf"^\s*set {name} (\S+)", script.read(), re.M)
     return match.group(1) if match else None
 
 

@@ -1,0 +1,17 @@
+# constraints and settings that a grade of the tile may change, by stage; FLOW_GRADE names the grade
+set func_sdc constraints/vdsp_tile.func.sdc
+
+# floorplan: an empty outline_def derives the outline from the synthesized area
+set outline_def ""
+
+# placement, with the logic band held to 60 % so that units spread into the channels
+set place_density 0.60
+set place_setup_margin ""
+
+# clock tree and route repair
+set cts_setup_margin 15
+set route_setup_margin 40
+
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source flow/grade_$::env(FLOW_GRADE).tcl
+}
