@@ -2,6 +2,8 @@ BUILD_DIR ?= build/vdsp_tile
 LANES ?= 2
 FILE_LIST ?= rtl/files.f
 RTL_FILES = $(shell grep -v "^\#" $(FILE_LIST) 2>/dev/null)
+FUNC_SDC ?= constraints/vdsp_tile.func.sdc
+GRADE ?=
 SIGNOFF_CONFIG = signoff/vdsp_tile.toml
 CHECK_DIR = build/checks
 
@@ -18,10 +20,14 @@ include mk/b1.mk
 include mk/b1_function.mk
 include mk/b1_compare.mk
 include mk/picture.mk
+include mk/grade.mk
 
 synth: $(BUILD_DIR)/synth/vdsp_tile.v
 
-$(BUILD_DIR)/1_floorplan.odb: $(BUILD_DIR)/synth/vdsp_tile.v flow/floorplan.tcl flow/settings.tcl
+# the flow's settings, with those of the grade that GRADE names
+FLOW_SETTINGS = flow/settings.tcl flow/grade.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl)
+
+$(BUILD_DIR)/1_floorplan.odb $(BUILD_DIR)/1_floorplan.def &: $(BUILD_DIR)/synth/vdsp_tile.v flow/floorplan.tcl $(FLOW_SETTINGS) $(OUTLINE_DEF)
 	$(call layout_stage,floorplan)
 
 $(BUILD_DIR)/2_pdn.odb: $(BUILD_DIR)/1_floorplan.odb flow/pdn.tcl
@@ -37,7 +43,7 @@ $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/5_place.def $(BUILD_DIR)/5_place.v &: $(BU
 	$(call layout_stage,place)
 	test ! -s $(BUILD_DIR)/place_check_setup.rpt || (cat $(BUILD_DIR)/place_check_setup.rpt; exit 1)
 
-$(BUILD_DIR)/6_cts.odb $(BUILD_DIR)/6_cts.def &: $(BUILD_DIR)/5_place.odb flow/cts.tcl flow/corners.tcl
+$(BUILD_DIR)/6_cts.odb $(BUILD_DIR)/6_cts.def &: $(BUILD_DIR)/5_place.odb flow/cts.tcl flow/corners.tcl $(FLOW_SETTINGS)
 	$(call layout_stage,cts)
 
 $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.def $(BUILD_DIR)/7_route.v $(BUILD_DIR)/7_route.spef &: $(BUILD_DIR)/6_cts.odb flow/route.tcl
@@ -81,10 +87,14 @@ ci:
 	$(MAKE) review
 	$(MAKE) b1-bench b1-a0-bench b1-fault-bench
 	signoff run $(SIGNOFF_CONFIG_B1) --only lock,design,bench -j 6 --out build/signoff/ci_b1
-	$(MAKE) place
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j 6 --out build/signoff/ci_1g
+	$(MAKE) floorplan
+	$(MAKE) -j 2 place grade-place
 	$(MAKE) equiv
+	$(MAKE) grade-equiv
 	$(MAKE) early
-	$(MAKE) check check-bad
+	$(MAKE) grade-early
+	$(MAKE) check check-bad grade-check
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -130,7 +140,7 @@ check-vt:
 check-power: $(CELL_MODELS)
 	python3 scripts/check_power.py $(CHECK_NETLIST) $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
 	  $(NETLIST_MODELS) --simulator "$(NETLIST_ACTIVITY)" --threads $(CHECK_THREADS) --work $(CHECK_DIR)/power \
-	  $(if $(CHECK_PLUSARGS),--plusargs "$(CHECK_PLUSARGS)")
+	  $(if $(CHECK_PLUSARGS),--plusargs "$(CHECK_PLUSARGS)") $(if $(CHECK_SDC),--sdc $(CHECK_SDC))
 
 check-latency:
 	python3 scripts/check_latency.py --simulator "$(RTL_SIM)" --work $(CHECK_DIR)/latency
@@ -162,13 +172,13 @@ own-checks-bad: $(CELL_MODELS)
 
 # hand-off views of each stepping; each corner's Liberty comes from a session of its own, and from
 # constraints without the outside driver, which would otherwise be counted into every arc
-views: views-a0 views-b1
+views: views-a0 views-b1 views-grade
 
 # views of one routed database: $(1) its folder, $(2) the stage that names its database and parasitics,
 # $(3) its GDS
 define stepping_views
 	rm -rf $(1)/views && mkdir -p $(1)/views/sdc
-	cp constraints/vdsp_tile.func.sdc constraints/vdsp_tile.shift.sdc $(1)/views/sdc/
+	cp $(FUNC_SDC) constraints/vdsp_tile.shift.sdc $(1)/views/sdc/
 	grep -v "^set_driving_cell" constraints/vdsp_tile.ports.sdc > $(1)/views/sdc/vdsp_tile.ports.sdc
 	for corner in slow fast; do \
 	  LAYOUT_CORNER=$$corner VIEWS_STAGE=$(2) $(MAKE) --no-print-directory view-corner BUILD_DIR=$(1) || exit 1; \
@@ -199,7 +209,7 @@ clock-report-corner:
 	sed -n "s/^clock_report: //p" $(BUILD_DIR)/clock_report.log > $(BUILD_DIR)/clock_report_$(LAYOUT_CORNER).txt
 	cat $(BUILD_DIR)/clock_report_$(LAYOUT_CORNER).txt
 
-# both steppings from a clean checkout to GDS, the whole sign-off run of each, then the project's own checks
+# both steppings and the grade from a clean checkout to GDS, the whole sign-off run of each, then the own checks
 # on each final layout; every part runs before the target fails
 SIGNOFF_CONFIG_B1 = signoff/vdsp_tile_b1.toml
 signoff: views
@@ -209,4 +219,24 @@ signoff: views
 	  CHECK_SPEF=$(BUILD_DIR)/7_route.spef || status=1; \
 	signoff run $(SIGNOFF_CONFIG_B1) -D build=$(BUILD_DIR) || status=1; \
 	$(MAKE) --no-print-directory own-checks-b1 || status=1; \
+	signoff run $(GRADE_CONFIG) -D build=$(GRADE_BUILD) -D a0=$(BUILD_DIR) || status=1; \
+	$(MAKE) --no-print-directory own-checks-grade || status=1; \
+	$(MAKE) --no-print-directory release-digests || status=1; \
 	exit $$status
+
+# the A0 and B1 DEFs of release 1.0, which every later build of those steppings must equal byte for byte
+.PHONY: release-digests
+release-digests:
+	cd $(BUILD_DIR) && sha256sum -c $(CURDIR)/runs/release_1_0.sha256
+
+# setup and hold at the SRAM inputs, one corner a session
+.PHONY: macro-timing macro-timing-corner
+macro-timing: $(BUILD_DIR)/7_route.odb flow/macro_timing.tcl
+	for corner in slow fast; do \
+	  LAYOUT_CORNER=$$corner $(MAKE) --no-print-directory macro-timing-corner || exit 1; \
+	done
+
+macro-timing-corner:
+	$(call layout_stage,macro_timing)
+	sed -n "s/^macro_timing: //p" $(BUILD_DIR)/macro_timing.log > $(BUILD_DIR)/macro_timing_$(LAYOUT_CORNER).txt
+	cat $(BUILD_DIR)/macro_timing_$(LAYOUT_CORNER).txt

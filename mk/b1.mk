@@ -91,11 +91,13 @@ B1_SYNTH_BUILD := $(B1_DIR)/synth_build
 B1_FILE_LIST := $(B1_DIR)/synth/files.f
 B1_SYNTH := $(B1_SYNTH_BUILD)/synth/vdsp_tile.v
 
-.PHONY: b1-synth
-b1-synth: b1-rtl
+.PHONY: b1-files b1-synth
+b1-files: b1-rtl
 	mkdir -p $(B1_DIR)/synth
 	sed -e 's|^rtl/|$(B1_DIR)/src/rtl/|' rtl/files.f > $(B1_FILE_LIST).new
 	cmp -s $(B1_FILE_LIST).new $(B1_FILE_LIST) || cp $(B1_FILE_LIST).new $(B1_FILE_LIST)
+
+b1-synth: b1-files
 	$(MAKE) --no-print-directory synth BUILD_DIR=$(B1_SYNTH_BUILD) FILE_LIST=$(B1_FILE_LIST) SYNTH_THREADS=4
 
 # the layout change on the routed A0 database, in $(B1_BUILD): the plan and edit file, the edit with one

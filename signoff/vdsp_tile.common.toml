@@ -1,8 +1,4 @@
 [[mode]]
-name = "func"
-sdc = ["constraints/vdsp_tile.func.sdc"]
-
-[[mode]]
 name = "shift"
 sdc = ["constraints/vdsp_tile.shift.sdc"]
 

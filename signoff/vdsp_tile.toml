@@ -9,3 +9,8 @@ build = "build/vdsp_tile"
 synth = "$build/synth/vdsp_tile.v"
 def = "$build/7_route.def"
 gds = "$build/vdsp_tile.gds"
+
+# the base grade's clock and budgets
+[[mode]]
+name = "func"
+sdc = ["constraints/vdsp_tile.func.sdc"]

@@ -29,3 +29,8 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# the base grade's clock and budgets
+[[mode]]
+name = "func"
+sdc = ["constraints/vdsp_tile.func.sdc"]
