@@ -1,4 +1,4 @@
-lassign $argv out lanes file_list threads
+lassign $argv out lanes file_list threads func_sdc
 file mkdir $out
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -47,7 +47,7 @@ set_keep_registers
 set_design_rules -same_polarity
 set_clock_gating -cells ICGx2_ASAP7_75t_L
 
-read_sdc -read_dir /opt/signoff constraints/vdsp_tile.func.sdc
+read_sdc -read_dir /opt/signoff $func_sdc
 
 synthesize -stages $out/stages
 write_hints $out/hints
