@@ -251,16 +251,29 @@ b1-latency``).
      - the unused spares still meet 2% and 25 um
      - 2%, 25 um
      - the B1 netlist with every spare taken off its tie net
+   * - ``via_landings`` (``make b1-via-landings``)
+     - every V1 cut that B1 adds lands on a cell pin of its own net
+     - the M1 enclosure of each new or moved cut wholly inside the M1 shapes
+       of one pin on the net
+     - the B1 DEF with one new cut moved 1 um off its pin
+       (``tests/cases/via_off_pin.py``)
+
+A V1 cut counts as new or moved when the A0 wiring of its net has no V1 cut
+at the same place. Its M1 enclosure comes from the via definition, and the
+pin shapes from the cell LEFs, placed and oriented as in the B1 DEF.
 
 ``make b1-compare-bad`` runs these on their bad inputs and expects exit 1.
-The layer comparison also stands in for the M1 item of the sign-off
-command's frozen check, which files each V1 via under M1 (``runs/b1.rst``).
+The layer comparison and the landing check stand in for the M1 item of the
+sign-off command's frozen check. That item names its changes by V1 cut,
+while every V1 cut that B1 adds lies inside an M1 pin of its own net and the
+merged M1 is unchanged (``runs/b1.rst``).
 
 On the B1 layout built from ``route_h`` every check passes: 16 chains of 632
 to 633 flops, no unknown control output, 6.3% SLVT, 57.6% utilization,
 idle power 8.3% at TT (12.8% at SS), 14 cycles of lane latency, 25 and 3
-gates, 2.55% of spares left with a group within 22.4 um, and differences on
-V1 to M7 only.
+gates, 2.55% of spares left with a group within 22.4 um, differences on V1
+to M7 only, and 314 new or moved V1 cuts on 78 nets, each inside a pin of its
+net.
 
 On the patched RTL the mutant check draws the same mutants as on A0. It
 catches all 30 general mutants and 17 of the 20 control mutants, one of them

@@ -199,7 +199,7 @@ views-b1: b1-layout
 
 # the own checks on the B1 layout and the patched sources, with the comparison against A0
 B1_CHECK_DIR := $(CHECK_DIR)/b1
-B1_OWN_CHECKS = b1-xprop b1-latency b1-spares b1-gates b1-layers
+B1_OWN_CHECKS = b1-xprop b1-latency b1-spares b1-gates b1-layers b1-via-landings
 own-checks-b1:
 	status=0; \
 	for check in check-scan check-vt check-power; do \

@@ -1,13 +1,17 @@
-# the B1 layout against A0: layers through M1, gates per change and the spares that remain
+# the B1 layout against A0: layers through M1, landings of the new V1 cuts, gates per change and the spares
+# that remain
 
 A0_BUILD ?= $(BUILD_DIR)
 B1_BUILD ?= $(A0_BUILD)/b1
 B1_COMPARE_DIR := build/b1_compare
 
-.PHONY: b1-layers b1-gates b1-spares b1-compare-bad
+.PHONY: b1-layers b1-via-landings b1-gates b1-spares b1-compare-bad
 
 b1-layers:
 	$(PYTHON_EXE) scripts/compare_layers.py $(A0_BUILD)/vdsp_tile.gds $(B1_BUILD)/vdsp_tile_b1.gds
+
+b1-via-landings:
+	python3 scripts/check_via_landings.py $(A0_BUILD)/7_route.def $(B1_BUILD)/8_b1.def
 
 b1-gates:
 	python3 eco/count_gates.py --a0 $(A0_BUILD)/7_route.v --b1 $(B1_BUILD)/8_b1.v \
@@ -44,3 +48,7 @@ b1-compare-bad:
 	$(call b1_expect,python3 eco/count_gates.py --a0 $(A0_BUILD)/7_route.v --b1 $(B1_COMPARE_DIR)/extra-cell.v,gates_extra_cell,1)
 	$(call b1_expect,python3 eco/count_gates.py --a0 $(A0_BUILD)/7_route.v --b1 $(B1_COMPARE_DIR)/spare-renamed.v,gates_spare_renamed,1)
 	$(call b1_expect,python3 scripts/check_spares.py $(B1_BUILD)/8_b1.def --used $(A0_BUILD)/7_route.v $(B1_COMPARE_DIR)/spares-spent.v,spares_spent,1)
+	python3 tests/cases/via_off_pin.py $(A0_BUILD)/7_route.def $(B1_BUILD)/8_b1.def $(B1_COMPARE_DIR)/via_off_pin.def
+	$(call b1_expect,python3 scripts/check_via_landings.py $(A0_BUILD)/7_route.def $(B1_COMPARE_DIR)/via_off_pin.def,via_off_pin,1)
+	grep -q "OUTSIDE at" $(B1_COMPARE_DIR)/via_off_pin.log
+	rm -f $(B1_COMPARE_DIR)/via_off_pin.def

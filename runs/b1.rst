@@ -13,8 +13,8 @@ results (``runs/release_1_0.rst``).
 Result: the change takes 25 spare gates for the source release and 3 for the
 sticky flag, adds, removes and moves no cell, and differs from A0 only on V1
 and above. The routed netlist is equivalent to the patched RTL, and every
-sign-off check passes but one item of ``frozen``, which counts the new V1
-vias as M1 changes (below).
+sign-off check passes but one item of ``frozen``, which lists new V1 cuts as
+M1 changes (below).
 
 Stages
 ------
@@ -71,8 +71,8 @@ Layers
 ``make b1-layers`` (``scripts/compare_layers.py``) compares the A0 and B1
 GDS layer by layer. Every layer through M1 is the same shape for shape, and
 no cell instance was added, removed or moved. M1 holds 31 more shapes in B1,
-which are the M1 landings of new V1 vias, and each lies inside a cell pin, so
-the merged M1 is unchanged. Lines of the report:
+as many as the V1 cuts that B1 gains over A0 (V1 landings, below), and the
+merged M1 is unchanged. Lines of the report:
 
 .. code-block:: text
 
@@ -98,6 +98,45 @@ the threshold layers and the cell boundaries) all read ``same``. The check
 fails on a GDS with one cell moved by one site, and on one with an M1
 rectangle added, and passes a copy with an M2 rectangle added, listing M2 as
 differing (``make b1-compare-bad``).
+
+V1 landings
+-----------
+
+``make b1-via-landings BUILD_DIR=build/route_h``
+(``scripts/check_via_landings.py``) ran later on the same two DEFs, in 39 s.
+It compares the V1 cuts of A0 and B1 net by net and finds 314 cuts on 78
+nets at places where the A0 wiring of their net has none. The M1 enclosure
+of every one lies inside the M1 shape of a cell pin on its own net:
+
+.. code-block:: text
+
+   nets with new or moved V1 cuts: 78 (28 of them new nets)
+   cuts: 314, inside a pin of their net: 314, outside: 0, at a place that held a cut
+   of another net in the start DEF: 34
+   by place alone: 76 nets, 75 with a cut at a place that held none, 1 with only a
+   cut removed from a place that holds none (u_dispatch._1702_)
+   CHECK via_landings PASS nets=78,cuts=314,inside=314,outside=0 outside=0
+
+34 of the cuts sit where A0 has a cut of another net, on pins that moved
+between nets (spare inputs taken off their tie nets, register clocks and
+clock-gate enables). The other 280 are at new places. With the 249 places
+whose cut B1 drops they make up the 529 V1 differences and the 31 added M1
+shapes of the layer comparison. Each of the 28 spare outputs that the change
+uses has a new cut, because A0 leaves spare outputs unconnected.
+
+Compared by place alone, whatever net owns a cut, 76 nets differ, which is
+the count of the sign-off item below. Three of the 78 nets drop out
+(``u_dispatch._0083_``, ``u_dispatch._0409_`` and ``u_dispatch._1552_``),
+since they gain cuts only at spare inputs where the tie nets had theirs in
+A0. One net comes in, ``u_dispatch._1702_``, which gains no cut and loses the
+one on ``u_dispatch.clockgate$_7/ENA``. That pin moved to
+``b1_release_enable_4`` and has its new cut at another place on the pin.
+
+The check fails on the B1 DEF with the cut of ``_1658_`` moved 1 um off its
+pin (``make b1-compare-bad``)::
+
+  _1658_: 1 new or moved, 0 removed, 0 inside: OUTSIDE at 55.297 85.167, on no pin of the net
+  CHECK via_landings FAIL nets=78,cuts=314,inside=313,outside=1 outside=0
 
 Gates and spares
 ----------------
@@ -158,12 +197,21 @@ base layers, outline, pins and ports, and failed its M1 item:
            fail layer/M1: 76 changes: _1658_ (VIA12 new at 54.297 85.167), _1660_ (VIA12 new
            at 54.189 85.275), b1_release_enable_0 (VIA12 new at 102.033 119.259), ...
 
-Each listed change is a V1 via (``VIA12``), which the check files under M1
-because its DEF statement starts on that layer. The merged M1 is unchanged
-(above), and a change that joins a spare cell's M1 pins needs a new V1 cut on
-each of them, so no metal-only B1 can pass the item as the check reads it.
-It stays open in ``signoff/pending`` with a reason that starts with
-``tool:``, and the layer comparison stands in for it. B1 is therefore not
+Each listed change is a V1 cut (``VIA12``) at a place where A0 has none.
+The item counts 76 changes, as many as the nets whose V1 cuts differ by
+place alone (V1 landings, above), and the five that the report names are
+among them. For ``b1_release_enable_0`` it names the cut at 102.033 119.259
+and not the one at 70.173 120.339, where A0 has a cut of
+``u_dispatch._1684_``.
+The sign-off report names only five changes and the check's work files list
+none, so the other 71 were not matched one by one.
+
+Every new cut lands inside an M1 pin of its own net, and the merged M1 is
+unchanged. A change that uses a spare gate needs a V1 cut on its output at a
+place where A0 has none, and the item lists such cuts as M1 changes, so no
+metal-only B1 can pass the item as the check reads it. It stays open in
+``signoff/pending`` with a reason that starts with ``tool:``, and the layer
+comparison and the landing check stand in for it. B1 is therefore not
 signed off.
 
 .. list-table::
@@ -292,6 +340,8 @@ Own checks
      - 25 and 3, within 30
    * - layers (``b1-layers``)
      - differ only on V1 and above
+   * - V1 landings (``b1-via-landings``, run by itself)
+     - 314 new or moved cuts on 78 nets, each inside a pin of its net
 
 Not checked or open
 -------------------

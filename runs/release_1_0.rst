@@ -46,9 +46,12 @@ B1
   gates: PASS 28 spare cells used (28 counted over 2 changes), each change within 30, no cell added, removed or retyped, placements equal
   layers: PASS every layer through M1 and every cell instance match, 12 layers of V1 and above differ
 
-The open item is the frozen check's M1 item, which files each new V1 via
-under M1 (``runs/b1.rst``). It is listed in ``signoff/pending`` with a reason
-that starts with ``tool:``, and the layer comparison stands in for it.
+The open item is the frozen check's M1 item, which lists new V1 cuts as M1
+changes. The M1 enclosure of every V1 cut that B1 adds lies inside an M1 pin
+of its own net (314 cuts on 78 nets, ``make b1-via-landings``), and the
+merged M1 equals A0's (``runs/b1.rst``). The item is listed in
+``signoff/pending`` with a reason that starts with ``tool:``, and the layer
+comparison and the landing check stand in for it.
 
 Release bars
 ------------
@@ -69,6 +72,7 @@ checks, but is not signed off while that item stays open.
 Not run
 -------
 
-``make own-checks-bad`` and ``make b1-compare-bad`` did not run on this
-build. They ran on the working builds of the same DEFs (``route_h`` and
-``b1``), where every bad input failed its check.
+``make own-checks-bad``, ``make b1-compare-bad`` and ``make b1-via-landings``
+did not run on this build. They ran on the working builds of the same DEFs
+(``route_h`` and ``b1``), where the landing check passed and every bad input
+failed its check.
