@@ -1,7 +1,3 @@
-[[mode]]
-name = "shift"
-sdc = ["constraints/vdsp_tile.shift.sdc"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -10,7 +10,11 @@ synth = "$build/synth/vdsp_tile.v"
 def = "$build/7_route.def"
 gds = "$build/vdsp_tile.gds"
 
-# the base grade's clock and budgets
+# modes, func with the base grade's clock and budgets
 [[mode]]
 name = "func"
 sdc = ["constraints/vdsp_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vdsp_tile.shift.sdc"]

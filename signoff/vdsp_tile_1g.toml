@@ -12,9 +12,14 @@ synth = "$build/synth/vdsp_tile.v"
 def = "$build/7_route.def"
 gds = "$build/vdsp_tile.gds"
 
+# modes, func with the grade's clock and budgets
 [[mode]]
 name = "func"
 sdc = ["constraints/vdsp_tile_1g.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vdsp_tile.shift.sdc"]
 
 # the grade drops into the A0 slot, so its die, core, pins and their order are those of A0
 [frozen]

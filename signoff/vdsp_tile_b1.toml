@@ -30,7 +30,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the base grade's clock and budgets
+# modes, func with the base grade's clock and budgets
 [[mode]]
 name = "func"
 sdc = ["constraints/vdsp_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vdsp_tile.shift.sdc"]
