@@ -7,6 +7,16 @@ set dbu [$block getDbUnitsPerMicron]
 
 # a buffer at every port that switches, and the scan enable tree held to its slew limit
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+if {$keep_port_buffers} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} {
+      $buffer setDoNotTouch 1
+    }
+  }
+}
 repair_design -case_ports
 detailed_placement
 

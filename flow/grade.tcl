@@ -10,6 +10,7 @@ set place_setup_margin ""
 
 # clock tree and route repair
 set cts_setup_margin 15
+set keep_port_buffers 0
 set route_setup_margin 40
 
 if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
