@@ -19,8 +19,8 @@ include tools/tools.mk
 include mk/b1.mk
 include mk/b1_function.mk
 include mk/b1_compare.mk
-include mk/picture.mk
 include mk/grade.mk
+include mk/picture.mk
 
 synth: $(BUILD_DIR)/synth/vdsp_tile.v
 

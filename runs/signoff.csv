@@ -25,3 +25,16 @@ vdsp_tile-b1,setup_slack_ns,0.08832
 vdsp_tile-b1,synth_cells,51467
 vdsp_tile-b1,timed_endpoints,43570
 vdsp_tile-b1,wire_length_um,510483
+vdsp_tile_1g,bench_fft1024_cycles,2646
+vdsp_tile_1g,cell_area_um2,9306.21
+vdsp_tile_1g,core_area_um2,27776.6
+vdsp_tile_1g,die_area_um2,29265
+vdsp_tile_1g,excepted_endpoints,0
+vdsp_tile_1g,exceptions,2
+vdsp_tile_1g,hold_slack_ns,0.009886
+vdsp_tile_1g,period_ns,1
+vdsp_tile_1g,power_mw,140.414
+vdsp_tile_1g,setup_slack_ns,0.093078
+vdsp_tile_1g,synth_cells,54395
+vdsp_tile_1g,timed_endpoints,43576
+vdsp_tile_1g,wire_length_um,521557

@@ -25,6 +25,8 @@ def unit_of(name):
     head = name.split(".")[0]
     if head in UNITS:
         return UNITS[head]
+    if name.startswith("spare_"):
+        return "spare flop"
     if "." not in name and "/" not in name and "$" not in name:
         return "port"
     return "top"
