@@ -209,8 +209,8 @@ clock-report-corner:
 	sed -n "s/^clock_report: //p" $(BUILD_DIR)/clock_report.log > $(BUILD_DIR)/clock_report_$(LAYOUT_CORNER).txt
 	cat $(BUILD_DIR)/clock_report_$(LAYOUT_CORNER).txt
 
-# both steppings and the grade from a clean checkout to GDS, the whole sign-off run of each, then the own checks
-# on each final layout; every part runs before the target fails
+# both steppings and the 1 GHz grade from a clean checkout to GDS, the whole sign-off run and the own checks of
+# each, and the A0 and B1 DEFs against release 1.0; every part runs before the target fails
 SIGNOFF_CONFIG_B1 = signoff/vdsp_tile_b1.toml
 signoff: views
 	status=0; \
