@@ -299,3 +299,28 @@ the patched RTL at first, because under the B1 release the chain run's
 random stalls no longer fill that register with distinct values. A B1 case
 now streams 64 square roots from CORDIC into a stream out that holds its last
 16 beats for 300 cycles, and catches it.
+
+1 GHz grade
+-----------
+
+``make own-checks-grade`` runs the same scripts on the grade's routed layout
+in ``build/vdsp_tile_1g``. The scan, SLVT, utilization and idle-power checks
+take its ``7_route.v``, ``7_route.def`` and ``7_route.spef``, and the
+idle-power check times them with the grade's SDC and runs the benches with
+``+stepping=b1 +period_ns=1.0``, so that idle and workload power are those at
+1 GHz. The four-state reset and the lane latency run on the patched copy of
+the sources with the same arguments, and the spare check on the routed DEF.
+The scripts are those of A0, whose bad inputs they fail (``make
+own-checks-bad``). They were not run again on bad inputs of the grade.
+
+On ``grade_b`` every check passes: 16 chains of 632 to 633 flops, no unknown
+control output, 14.8% SLVT, 58.8% utilization, idle power 9.1% at TT (14.8%
+at SS), 14 cycles of lane latency, and 2.50% of spares with a group within
+22.4 um (``runs/grade_1g.rst``).
+
+The grade's sign-off runs the twelve bench runs at a 1 ns clock with
+``+stepping=b1``. Its mutant check catches 29 of the 30 general mutants and
+17 of the 20 control mutants, one of them proved equivalent. The survivors
+are those of A0 and B1 above: the test enable of ``u_gate_sin``, the link's
+spare register, the reset of ``sum_valid_q`` and the CORDIC writer's active
+flag for a twiddle destination.

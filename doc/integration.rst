@@ -158,11 +158,12 @@ every gate passes the clock. The hold margin in shift at the fast corner is
 Hand-off views
 --------------
 
-``make views`` builds the views of both steppings from a clean checkout,
-through routing and the B1 change. Those of A0 are in
-``build/vdsp_tile/views/`` and those of B1 in ``build/vdsp_tile/b1/views/``,
-with the same file names except the GDS (``vdsp_tile.gds`` and
-``vdsp_tile_b1.gds``). A second build from the same sources gave the same A0
+``make views`` builds the views of both steppings and of the 1 GHz grade
+from a clean checkout, through routing and the B1 change. Those of A0 are in
+``build/vdsp_tile/views/``, those of B1 in ``build/vdsp_tile/b1/views/`` and
+those of the grade in ``build/vdsp_tile_1g/views/``, with the same file names
+except the GDS of B1 (``vdsp_tile_b1.gds``). The grade's SDC files are its
+own, with its clock and budgets. A second build from the same sources gave the same A0
 DEF and netlist, byte for byte.
 
 .. list-table::
@@ -232,3 +233,65 @@ Both steppings have the same ports, pin shapes, clock-tree cells and supply,
 so a tile of either stepping drops into the same place in the SoC. Their
 Liberty views differ only by the B1 change's wires, and the SoC's timing must
 be closed with the views of the stepping it builds.
+
+1 GHz grade
+-----------
+
+The 1 GHz grade is a second tile for an SoC that runs the core clock at
+1 GHz. It has the B1 function and its own layout, in the A0 outline with the
+A0 pins in the same shapes, layers and order, so it drops into the same slot
+of the SoC floorplan. Its views are built by ``make views`` in
+``build/vdsp_tile_1g/views/``, with the same file names as those of A0, and
+its sign-off configuration is ``signoff/vdsp_tile_1g.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0 and B1
+     - 1 GHz grade
+   * - ``clk`` in function
+     - 1,176 ps (850 MHz)
+     - 1,000 ps (1 GHz)
+   * - ``lite_clk`` and the fabric clock
+     - 2,353 ps (425 MHz)
+     - 2,000 ps (500 MHz), ``lite_phase`` as in the table above
+   * - budget of the stream ports
+     - 530 ps
+     - 451 ps
+   * - budget of the command, event, reset and phase ports
+     - 470 ps
+     - 400 ps
+   * - budget of the AXI4-Lite ports
+     - 1,290 ps
+     - 1,290 ps, of a shorter period
+   * - function
+     - A0 or B1 release rule
+     - B1 (source banks freed at the last read, ``ERROR`` bit 15)
+   * - outline, pins, LEF abstract's pins
+     - as specified
+     - as A0
+   * - mean register clock arrival at SS, port registers
+     - 254 ps, within 11.2 ps
+     - 253 ps, within 8.9 ps
+   * - workload power at TT, whole tile
+     - 119.2 mW (SRAMs 108.1 mW, estimate)
+     - 140.4 mW (SRAMs 126.7 mW, estimate)
+   * - idle standard-cell power against the workload, TT
+     - 8.3%
+     - 9.1%
+   * - static IR drop, worst rail
+     - 1.08%, with each SRAM at 3 mW
+     - 1.25%, with each SRAM at 3.53 mW
+   * - hold margin in shift at FF
+     - +9.1 ps
+     - +9.9 ps
+
+The AXI4-Lite fabric clock becomes 500 MHz with the grade, because it stays
+the core clock divided by two. The fabric keeps its 1,290 ps of the period,
+since its wires do not shrink with the clock, and the tile's side of those
+paths has 675 ps. The neighbour tiles and the sequencer run at the grade's
+clock, so their budgets keep the base grade's share of the period. The
+SoC's bump map and power grid serve both grades unchanged, since the grade
+keeps the power mesh and the bump sites, but the SoC's supply budget must
+allow for the grade's higher power.

@@ -874,3 +874,85 @@ the twelve runs of the bench, which must pass unchanged.
      - ``ERROR`` bit 15 is set with the saturating command's completion and
        stays set until a write of 1 clears it, and a set wins over a clear
        in the same cycle
+
+1 GHz grade
+-----------
+
+The 1 GHz grade serves a later SoC that needs a faster tile in the same slot.
+It has the B1 function, built from the same patched RTL, and a layout of its
+own at a 1.000 ns core clock, in the A0 outline and with the A0 pins in the
+same shapes and order. Only these targets differ from the base grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base grade
+     - 1 GHz grade
+   * - core clock ``clk``
+     - 1,176 ps (850 MHz)
+     - 1,000 ps (1 GHz) at the slow corner
+   * - register clock ``lite_clk``
+     - 2,353 ps (425 MHz)
+     - 2,000 ps (500 MHz), still ``clk`` divided by two
+   * - budget of ``s_axis_`` and ``m_axis_``
+     - 530 ps
+     - 451 ps
+   * - budget of ``cmd_``, ``evt_``, resets, phase and ``scan_`` in ``func``
+     - 470 ps
+     - 400 ps
+   * - budget of ``s_axil_``
+     - 1,290 ps of 2,353 ps
+     - 1,290 ps of 2,000 ps
+   * - SRAM power in the IR-drop analysis
+     - 3 mW
+     - 3.53 mW, 3 mW scaled to the clock
+   * - outline and pins
+     - set at RTL freeze
+     - those of A0
+
+The stream and command budgets keep the base grade's share of the period,
+since the neighbour tiles and the sequencer run at the grade's clock. The
+AXI4-Lite fabric is far, and its wire delay does not shrink with the clock, so
+its budget stays at 1,290 ps. Inside the tile that leaves the time below,
+before the derate and the port register's setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside
+     - inside the tile
+   * - ``s_axis_``, ``m_axis_``
+     - ``clk``
+     - 451 ps
+     - 514 ps
+   * - ``cmd_``, ``evt_``, ``rst_n``, ``lite_phase``, ``scan_`` in ``func``
+     - ``clk``
+     - 400 ps
+     - 565 ps
+   * - ``s_axil_``
+     - ``lite_clk``
+     - 1,290 ps
+     - 675 ps
+   * - ``lite_rst_n``
+     - ``lite_clk``
+     - 400 ps
+     - 1,565 ps
+
+A path between registers has 965 ps after the setup uncertainty, and about
+905 ps for logic and wire once the derate and setup are taken. The macro read
+(240 ps with the derate, an estimate) leaves about 660 ps for the wire to the
+bank-side register. The SRAM clocks stay ahead of the registers as in A0. A
+larger advance, or a later clock on the registers that drive the macros,
+would fail the macro inputs first, so the advance is not changed for the
+grade, and the SRAM inputs are timed in every run.
+
+The grade is synthesized at its own clock and laid out by the base grade's
+stage scripts with the settings of ``flow/grade_1g.tcl``: its SDC, the A0
+floorplan as the source of outline, rows, tracks and pins, and port buffers
+that timing repair may not remove. The dispatcher's issue-and-mark loop
+stays one cycle, and no RTL change was needed. The runs are recorded in
+``runs/grade_1g.rst``, and the sign-off configuration is
+``signoff/vdsp_tile_1g.toml``.

@@ -76,3 +76,24 @@ Not run
 did not run on this build. They ran on the working builds of the same DEFs
 (``route_h`` and ``b1``), where the landing check passed and every bad input
 failed its check.
+
+Digests
+-------
+
+The A0 and B1 DEFs of this build have the SHA-256 digests below, taken by
+``sha256sum`` in its build folder. A clean ``make signoff`` of commit
+``2e61c0c``, release 1.0 with later document changes, gave the same digests,
+and so did a rebuild of A0 and B1 in an empty folder after the stage settings
+moved into ``flow/grade.tcl`` (commit ``2f9f6b3``). They are recorded in
+``runs/release_1_0.sha256``, and ``make release-digests`` compares a build
+folder with them::
+
+  3b44d564f05f61d2e2003a80f78fd56b5932d2794f3639282e0c47eaf68de9a7  7_route.def
+  da271e01363d87d43f70847b35d3a911879f50ddcb30adf2b556c3bcfa300968  b1/8_b1.def
+
+On an older A0 build folder with no B1 in it, the comparison fails::
+
+  7_route.def: FAILED
+  b1/8_b1.def: FAILED open or read
+  sha256sum: WARNING: 1 listed file could not be read
+  sha256sum: WARNING: 1 computed checksum did NOT match
