@@ -343,3 +343,107 @@ standard-cell power of ``route_h`` is 8.3% of the workload's at the typical
 corner against 15% (the ``idle_power`` check). It read 18.0% in ``route_d``,
 while the SRAM clock pins still hung on the ungated tree, and 14.3% in
 ``route_g``.
+
+Review of release 1.0
+---------------------
+
+A reading of release 1.0 and of one clean ``make signoff`` of it gave one
+finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 24 10
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - F1
+     - The B1 pending row and the documents said that the frozen check files
+       each V1 via under M1 because its DEF statement starts on that layer.
+       No run showed that mechanism.
+     - minor
+     - The row and the documents give what was seen. Compared by place, the
+       V1 cuts of 76 nets differ, the count of the item. Each of the 314 V1
+       cuts that B1 adds on 78 nets has its M1 enclosure inside an M1 pin of
+       a cell on its own net, and the merged M1 equals A0's.
+     - ``make b1-via-landings``, which fails on the B1 DEF with one cut
+       moved 1 um off its pin (``make b1-compare-bad``), and ``make
+       b1-layers``
+     - met
+
+Review of the 1 GHz grade's plan
+--------------------------------
+
+The plan of the 1 GHz grade (the B1 function laid out anew at a 1.000 ns
+clock in the A0 outline) was reviewed against the requirements, the base and
+grade limits before the grade's limits were locked, and corrected as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 24 10
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - GR-1
+     - The configuration that A0 and B1 share declares ``func`` with A0's
+       SDC (a 1,176 ps clock, ``lite_clk`` at 2,352 ps), and included files
+       cannot override one another. A grade configuration that included it
+       would be timed at 1,176 ps and fail the locked 1.000 ns clock.
+     - serious
+     - Each configuration names its own modes, and the grade's ``func``
+       reads ``constraints/vdsp_tile_1g.func.sdc``. Synthesis and layout of
+       the grade take that SDC and ``flow/grade_1g.tcl`` from make, and no
+       input of the A0 build changes.
+     - the grade's early run in CI (``make grade-early``), which fails its
+       ``sdc`` check with A0's SDC in ``func`` and passes with the grade's,
+       and ``make release-digests``, by which A0 and B1 rebuild to the DEFs
+       of release 1.0
+     - met
+   * - GR-2
+     - The lock was said to hold ``tb/`` but did not, so a bench edit would
+       pass the lock check.
+     - serious
+     - ``tb/`` as at release 1.0 is in the lock, with a pending list that
+       allows rows, and a bench fault found during the grade's work goes
+       into ``signoff/pending`` as a listed miss.
+     - the ``lock`` check of every sign-off run (4 locked files, none
+       changed)
+     - met
+   * - GR-3
+     - Scaled by the period, the AXI4-Lite budget would fall from 1,290 to
+       1,096 ps, but the fabric is far and its wires do not shrink with the
+       clock. A path that uses 869 ps inside the tile would miss by up to
+       194 ps in the SoC.
+     - serious
+     - The AXI4-Lite ports keep 1,290 ps of the 2,000 ps period. The stream
+       and command budgets scale to 451 and 400 ps, since the neighbour
+       tiles and the sequencer run at the grade's clock.
+     - the grade's ``slack`` check, where the AXI4-Lite input paths keep
+       +198.1 ps of setup at the slow corner
+     - met
+   * - GR-4
+     - The worst SRAM-input setup is +183 ps at the slow corner in A0, about
+       +7 ps at 1,000 ps, and the worst SRAM-input hold is +38 ps at the fast
+       corner. A larger clock advance on the macros, or a later clock on the
+       registers that drive them, fails those inputs first.
+     - serious
+     - The advance is not a lever of the grade. The SRAM inputs are timed in
+       every run of the grade (``make macro-timing``).
+     - the grade's run records (``runs/grade_1g.rst``)
+     - met
+   * - GR-5
+     - Byte-equal A0 and B1 builds could not be shown from a clean checkout,
+       because no DEF digest was recorded.
+     - minor
+     - The digests of a clean release 1.0 build are recorded in
+       ``runs/release_1_0.sha256`` and compared by ``make
+       release-digests`` in every ``make signoff``.
+     - the release 1.1 run (``runs/release_1_1.rst``)
+     - met

@@ -1,0 +1,84 @@
+Release 1.1 from a clean checkout (``release_1_1``)
+===================================================
+
+``make signoff`` ran on a fresh clone at commit ``71cbf1b``, with ``build/``
+empty and the default 8 layout threads. It rebuilt A0 from synthesis to GDS
+and its views, B1 on the routed A0 database, and the 1 GHz grade from the
+patched RTL to GDS in the A0 outline, with the views of each. It then ran the
+whole sign-off and the own checks of each, and compared the A0 and B1 DEFs
+with those of release 1.0. It ended with exit 0 after 82 minutes.
+
+The A0 and B1 DEFs equal those of release 1.0, and the grade's DEF equals
+that of the working build ``grade_b``, so the records of ``route_h``, ``b1``
+and ``grade_1g`` stand for this build::
+
+  7_route.def: OK
+  b1/8_b1.def: OK
+  3b44d564f05f61d2e2003a80f78fd56b5932d2794f3639282e0c47eaf68de9a7  vdsp_tile/7_route.def
+  da271e01363d87d43f70847b35d3a911879f50ddcb30adf2b556c3bcfa300968  vdsp_tile/b1/8_b1.def
+  71236941c3a388c1dd42d9398193e17b7a2627426a66214bd1abfcca771169fb  vdsp_tile_1g/7_route.def
+
+A0
+--
+
+::
+
+  PASS  record       15 of 15 items passed, 0 s
+  SIGNOFF PASS vdsp_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  CHECK scan_shift PASS chains=16,flops=632-633,spread=0.2% chains=16,spread<=10%
+  CHECK xprop PASS unknown=0 unknown=0
+  CHECK slvt_share PASS 6.3% <=25%
+  CHECK utilization PASS 57.6% 50-70%
+  CHECK idle_power PASS 8.3% <=15%
+  CHECK lane_latency PASS 14cycles <=15cycles
+
+B1
+--
+
+::
+
+  OPEN  frozen       5 of 6 items passed, 382 s
+          fail layer/M1: 76 changes: _1658_ (VIA12 new at 54.297 85.167), ... [open: tool: ...]
+  SIGNOFF OPEN vdsp_tile-b1 (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults
+  CHECK scan_shift PASS chains=16,flops=632-633,spread=0.2% chains=16,spread<=10%
+  CHECK slvt_share PASS 6.3% <=25%
+  CHECK utilization PASS 57.6% 50-70%
+  CHECK idle_power PASS 8.3% <=15%
+  CHECK xprop PASS unknown=0 unknown=0
+  CHECK lane_latency PASS 14cycles <=15cycles
+  spare check: pass
+  gates: PASS 28 spare cells used (28 counted over 2 changes), each change within 30, no cell added, removed or retyped, placements equal
+  layers: PASS every layer through M1 and every cell instance match, 12 layers of V1 and above differ
+  CHECK via_landings PASS nets=78,cuts=314,inside=314,outside=0 outside=0
+
+The open item is the one of release 1.0, listed in ``signoff/pending`` with
+a reason that starts with ``tool:``. The layer comparison and the V1 landing
+check stand in for it (``runs/b1.rst``).
+
+1 GHz grade
+-----------
+
+::
+
+  PASS  frozen       4 of 4 items passed, 351 s
+  PASS  record       15 of 15 items passed, 0 s
+  SIGNOFF PASS vdsp_tile_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  CHECK scan_shift PASS chains=16,flops=632-633,spread=0.2% chains=16,spread<=10%
+  CHECK slvt_share PASS 14.8% <=25%
+  CHECK utilization PASS 58.8% 50-70%
+  CHECK idle_power PASS 9.1% <=15%
+  CHECK xprop PASS unknown=0 unknown=0
+  CHECK lane_latency PASS 14cycles <=15cycles
+  spares: 22 groups, 232.2 um2 of 9306.2 um2 of cells (2.50 %)
+  spares: largest distance from the logic area to a group 22.4 um, at (94.2, 2.2)
+  spare check: pass
+
+The grade's ``record`` check compared the figures that ``grade_b`` recorded,
+and every one matched.
+
+Not run
+-------
+
+The project's checks on bad inputs (``make own-checks-bad``, ``make
+b1-compare-bad``) did not run on this build. They ran on the working builds
+of the same A0 and B1 DEFs, where every bad input failed its check.
