@@ -76,6 +76,14 @@ check stand in for it (``runs/b1.rst``).
 The grade's ``record`` check compared the figures that ``grade_b`` recorded,
 and every one matched.
 
+``signoff run --release`` then ran on the same build folder for the grade,
+with its own output folder, and the grade passes the release bars::
+
+  SIGNOFF PASS vdsp_tile_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+It did not run again for A0 and B1, whose DEFs equal those of release 1.0,
+where A0 passed the release bars and B1 failed them on its open item alone.
+
 Not run
 -------
 

@@ -80,7 +80,7 @@ boundary differences in `doc/integration.rst`.
 |---|---|
 | A0 sign-off | SIGNOFF PASS; every own check passes |
 | B1 sign-off | SIGNOFF OPEN: every check passes but `frozen`, item `layer/M1` (`tool:`); every own check passes |
-| 1 GHz grade sign-off | SIGNOFF PASS; every own check passes |
+| 1 GHz grade sign-off | SIGNOFF PASS, also with `--release`; every own check passes |
 | A0 and B1 DEFs | equal to release 1.0 (`make release-digests`) |
 | surviving mutants | 3 on A0 and on B1, 4 on the grade, above the bars, each with its reason in `doc/checks.rst` |
 | SRAM timing and power | estimates from the typical-only macro model |
