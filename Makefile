@@ -20,6 +20,7 @@ include mk/b1.mk
 include mk/b1_function.mk
 include mk/b1_compare.mk
 include mk/grade.mk
+include mk/compact.mk
 include mk/picture.mk
 
 synth: $(BUILD_DIR)/synth/vdsp_tile.v
@@ -82,19 +83,24 @@ check-bad:
 review:
 	python3 tests/unit/review/run.py --simulator "$(RTL_SIM)" --work build/review
 
+# the three placements run side by side and share the cores; a placement is the same at any thread count
+CI_PLACE_THREADS ?= 5
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci
 	$(MAKE) review
 	$(MAKE) b1-bench b1-a0-bench b1-fault-bench
 	signoff run $(SIGNOFF_CONFIG_B1) --only lock,design,bench -j 6 --out build/signoff/ci_b1
 	signoff run $(GRADE_CONFIG) --only lock,design,bench -j 6 --out build/signoff/ci_1g
+	signoff run $(COMPACT_CONFIG) --only lock,design,bench -j 6 --out build/signoff/ci_compact
 	$(MAKE) floorplan
-	$(MAKE) -j 2 place grade-place
+	$(MAKE) -j 3 place grade-place compact-place LAYOUT_THREADS=$(CI_PLACE_THREADS)
 	$(MAKE) equiv
 	$(MAKE) grade-equiv
+	$(MAKE) compact-equiv
 	$(MAKE) early
 	$(MAKE) grade-early
-	$(MAKE) check check-bad grade-check
+	$(MAKE) compact-early
+	$(MAKE) check check-bad grade-check compact-check compact-check-bad
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -172,7 +178,7 @@ own-checks-bad: $(CELL_MODELS)
 
 # hand-off views of each stepping; each corner's Liberty comes from a session of its own, and from
 # constraints without the outside driver, which would otherwise be counted into every arc
-views: views-a0 views-b1 views-grade
+views: views-a0 views-b1 views-grade views-compact
 
 # views of one routed database: $(1) its folder, $(2) the stage that names its database and parasitics,
 # $(3) its GDS
@@ -209,8 +215,9 @@ clock-report-corner:
 	sed -n "s/^clock_report: //p" $(BUILD_DIR)/clock_report.log > $(BUILD_DIR)/clock_report_$(LAYOUT_CORNER).txt
 	cat $(BUILD_DIR)/clock_report_$(LAYOUT_CORNER).txt
 
-# both steppings and the 1 GHz grade from a clean checkout to GDS, the whole sign-off run and the own checks of
-# each, and the A0 and B1 DEFs against release 1.0; every part runs before the target fails
+# both steppings, the 1 GHz grade and the compact derivative from a clean checkout to GDS, the whole sign-off
+# run and the own checks of each, and the DEFs against the released ones; every part runs before the target
+# fails
 SIGNOFF_CONFIG_B1 = signoff/vdsp_tile_b1.toml
 signoff: views
 	status=0; \
@@ -221,6 +228,8 @@ signoff: views
 	$(MAKE) --no-print-directory own-checks-b1 || status=1; \
 	signoff run $(GRADE_CONFIG) -D build=$(GRADE_BUILD) -D a0=$(BUILD_DIR) || status=1; \
 	$(MAKE) --no-print-directory own-checks-grade || status=1; \
+	signoff run $(COMPACT_CONFIG) -D build=$(COMPACT_BUILD) -D a0=$(BUILD_DIR) || status=1; \
+	$(MAKE) --no-print-directory own-checks-compact || status=1; \
 	$(MAKE) --no-print-directory release-digests || status=1; \
 	exit $$status
 

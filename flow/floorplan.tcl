@@ -39,18 +39,22 @@ if {$outline_def ne ""} {
   set core_width [expr {[$core_box dx] / double($dbu)}]
   set core_height [expr {[$core_box dy] / double($dbu)}]
 } else {
-  # outline from the synthesized area at 53 % and a width of 1.5 times the height
-  set utilization 0.53
-  set aspect 1.5
-  set core_height [expr {sqrt($cell_area / $utilization / $aspect)}]
+  # outline from the synthesized area at the starting utilization and aspect of flow/grade.tcl
+  set core_height [expr {sqrt($cell_area / $start_utilization / $aspect)}]
 
   # rows (0.27 um) and the M4 grid of the SRAM pins (0.048 um) meet every 2.16 um, so core edges on that
   # step keep the pins of the flush macros on track, without which the router reaches none of them
   set core_height [expr {round($core_height / $edge_step) * $edge_step}]
-  set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
 
   # the die margin keeps pins off the macros
   set margin $edge_step
+  if {$die_width_step eq ""} {
+    set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
+  } else {
+    # abutted tiles repeat at the die width, so it is a whole number of steps, rounded down
+    set die_width [expr {floor(($core_height * $aspect + 2 * $margin) / $die_width_step + 1e-6) * $die_width_step}]
+    set core_width [expr {round(($die_width - 2 * $margin) / $site_width) * $site_width}]
+  }
   set die_width [expr {$core_width + 2 * $margin}]
   set die_height [expr {$core_height + 2 * $margin}]
   initialize_floorplan -site asap7sc7p5t \
@@ -133,8 +137,11 @@ set macro_halo 2.0
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# pins by interface, streams west and east in the logic band, control north, scan south
-if {$outline_def eq ""} {
+# pins: a designed plan where the grade names one, else by interface, streams west and east in the
+# logic band, control north, scan south, in the pin placer's order
+if {$pin_plan ne ""} {
+  source $pin_plan
+} elseif {$outline_def eq ""} {
   set band_bottom [expr {$core_bottom + $macro_height + $macro_halo}]
   set band_top [expr {$core_top - $macro_height - $macro_halo}]
   proc port_names {block patterns} {

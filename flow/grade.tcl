@@ -1,8 +1,14 @@
 # constraints and settings that a grade of the tile may change, by stage; FLOW_GRADE names the grade
 set func_sdc constraints/vdsp_tile.func.sdc
 
-# floorplan: an empty outline_def derives the outline from the synthesized area
+# floorplan: an empty outline_def derives the outline from the synthesized area at the starting
+# utilization and the aspect (width over height); a die width step, where set, rounds the die width
+# down to its multiple; an empty pin_plan leaves the pins to the pin placer
 set outline_def ""
+set start_utilization 0.53
+set aspect 1.5
+set die_width_step ""
+set pin_plan ""
 
 # placement, with the logic band held to 60 % so that units spread into the channels
 set place_density 0.60

@@ -2,6 +2,23 @@ source flow/settings.tcl
 set stage_in 4_spares
 source flow/read_stage.tcl
 
+# cell density on the placeable rows, which leave out the macros and their halos
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [$box dx] * double([$box dy]) / $dbu / $dbu}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  }
+}
+puts "place: cells [format %.0f $cell_area] um2 on [format %.0f $row_area] um2 of rows ([format %.1f [expr {100 * $cell_area / $row_area}]] %), target density $place_density"
+
 # a first placement to order the scan chains
 global_placement -density $place_density -skip_io
 source flow/scan_stitch.tcl
