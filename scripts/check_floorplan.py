@@ -10,9 +10,17 @@ from layout_db import Layout, lef_sizes  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MACRO = "fakeram7_256x32"
-ASPECT = 1.5
-START_UTILIZATION = 0.53
-PLACED_UTILIZATION = (0.50, 0.70)
+
+# targets of each level's specification: the base outline, and the compact derivative's, whose die
+# width is a multiple of 1.728 um and whose die stays under its goal
+LEVELS = {
+    "base": {"settings": "flow/grade.tcl", "start": 0.53, "aspect": 1.5, "placed": (0.50, 0.70),
+             "die_step": None, "die_max": 29300.0},
+    "compact": {"settings": "flow/grade_compact.tcl", "start": 0.63, "aspect": 1.5, "placed": (0.60, 0.75),
+                "die_step": 1.728, "die_max": 25000.0},
+}
+LEVEL = LEVELS["base"]
+EDGE_STEP = 2.16
 HALO = 2.0
 MIN_CHANNEL = 15.0
 CHAINS = 16
@@ -53,8 +61,8 @@ def overlap(a, b, margin=0.0):
 
 def check_settings():
     values = {
-        ("flow/floorplan.tcl", "utilization"): str(START_UTILIZATION),
-        ("flow/floorplan.tcl", "aspect"): str(ASPECT),
+        (LEVEL["settings"], "start_utilization"): str(LEVEL["start"]),
+        ("flow/grade.tcl", "aspect"): str(LEVEL["aspect"]),
         ("flow/floorplan.tcl", "macro_halo"): str(HALO),
         ("flow/settings.tcl", "signal_layers"): SIGNAL_LAYERS,
         ("flow/scan_stitch.tcl", "chains"): str(CHAINS),
@@ -76,18 +84,33 @@ def check_outline(layout, sizes):
     core = layout.core()
     width, height = core[2] - core[0], core[3] - core[1]
     print(f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f}")
-    if abs(width / height - ASPECT) > 0.03 * ASPECT:
-        fail(f"outline: aspect {width / height:.3f}, the target is {ASPECT}")
+    if abs(width / height - LEVEL["aspect"]) > 0.03 * LEVEL["aspect"]:
+        fail(f"outline: aspect {width / height:.3f}, the target is {LEVEL['aspect']}")
+    die = layout.die
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    print(f"die {die_width:.3f} x {die_height:.3f} um ({die_width * die_height:.0f} um2)")
+    if die_width * die_height > LEVEL["die_max"]:
+        fail(f"outline: die of {die_width * die_height:.0f} um2, the goal is at most {LEVEL['die_max']:.0f}")
+    margins = (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])
+    if any(abs(m - EDGE_STEP) > 1e-3 for m in margins):
+        fail(f"outline: die margins {', '.join(f'{m:.3f}' for m in margins)} um, the target is {EDGE_STEP}")
+    if abs(height / EDGE_STEP - round(height / EDGE_STEP)) * EDGE_STEP > 1e-3:
+        fail(f"outline: core height {height:.3f} um is off the {EDGE_STEP} um step")
+    if LEVEL["die_step"]:
+        steps = die_width / LEVEL["die_step"]
+        if abs(steps - round(steps)) * LEVEL["die_step"] > 1e-3:
+            fail(f"outline: die width {die_width:.3f} um is not a multiple of {LEVEL['die_step']} um")
     area = 0.0
     for entry in layout.components.values():
         if entry["master"] in sizes:
             w, h = sizes[entry["master"]]
             area += w * h
     utilization = area / (width * height)
+    band = LEVEL["placed"]
     print(f"placed utilization {100 * utilization:.1f} %")
-    if not PLACED_UTILIZATION[0] <= utilization <= PLACED_UTILIZATION[1]:
+    if not band[0] <= utilization <= band[1]:
         fail(f"utilization: {100 * utilization:.1f} % of the core, outside "
-             f"{100 * PLACED_UTILIZATION[0]:.0f} to {100 * PLACED_UTILIZATION[1]:.0f} %")
+             f"{100 * band[0]:.0f} to {100 * band[1]:.0f} %")
     return core
 
 
@@ -258,9 +281,14 @@ def check_chains(layout):
 
 
 def main():
-    if len(sys.argv) != 2:
-        raise SystemExit("usage: check_floorplan.py PLACED.def")
-    layout = Layout(sys.argv[1])
+    global LEVEL
+    args = sys.argv[1:]
+    if len(args) == 3 and args[0] == "--level" and args[1] in LEVELS:
+        LEVEL = LEVELS[args[1]]
+        args = args[2:]
+    if len(args) != 1:
+        raise SystemExit(f"usage: check_floorplan.py [--level {'|'.join(LEVELS)}] PLACED.def")
+    layout = Layout(args[0])
     sizes = lef_sizes()
     check_settings()
     core = check_outline(layout, sizes)
