@@ -141,7 +141,7 @@ check-scan: $(CELL_MODELS)
 	python3 scripts/check_scan.py $(CHECK_NETLIST) $(NETLIST_MODELS) --simulator "$(NETLIST_SIM)" --work $(CHECK_DIR)/scan
 
 check-vt:
-	python3 scripts/check_vt.py $(CHECK_DEF)
+	python3 scripts/check_vt.py $(if $(CHECK_LEVEL),--level $(CHECK_LEVEL)) $(CHECK_DEF)
 
 check-power: $(CELL_MODELS)
 	python3 scripts/check_power.py $(CHECK_NETLIST) $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \

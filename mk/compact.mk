@@ -62,7 +62,7 @@ own-checks-compact:
 	for check in check-scan check-vt check-power; do \
 	  $(MAKE) --no-print-directory $$check CHECK_NETLIST=$(COMPACT_BUILD)/7_route.v CHECK_DEF=$(COMPACT_BUILD)/7_route.def \
 	    CHECK_SPEF=$(COMPACT_BUILD)/7_route.spef CHECK_DIR=$(COMPACT_CHECK_DIR) CHECK_SDC=$(COMPACT_SDC) \
-	    CHECK_PLUSARGS=+stepping=b1 || status=1; \
+	    CHECK_PLUSARGS=+stepping=b1 CHECK_LEVEL=compact || status=1; \
 	done; \
 	for check in b1-xprop b1-latency compact-spares compact-floorplan-check compact-pins compact-pair; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \

@@ -207,7 +207,7 @@ def main():
         for key in sorted(slacks):
             print(f"{' '.join(key)}: {slacks[key]:+.2f} ps")
         verdict = meets(slacks)
-        print(f"pair at tile 1 {args.skew:+.1f} ps: {'meets' if verdict else 'fails'} setup and hold")
+        print(f"pair at tile 1 {args.skew:+.1f} ps: {'meets setup and hold' if verdict else 'misses setup or hold'}")
         return 0 if verdict else 1
 
     slacks, paths = time_pair(args, 0.0, os.path.join(args.work, "skew_0"))
@@ -232,7 +232,7 @@ def main():
     for skew, wanted in ((low + 0.5, True), (low - 1.0, False), (high - 0.5, True), (high + 1.0, False)):
         found, _ = time_pair(args, skew, os.path.join(args.work, f"skew_{skew:+.1f}"))
         verdict = meets(found)
-        print(f"confirm: tile 1 {skew:+.1f} ps {'meets' if verdict else 'fails'}, "
+        print(f"confirm: tile 1 {skew:+.1f} ps {'meets' if verdict else 'misses'}, "
               f"{'as' if verdict == wanted else 'NOT as'} the range says")
         if verdict != wanted:
             status = 1

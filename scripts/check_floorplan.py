@@ -39,6 +39,7 @@ PIN_SIDES = [
 ]
 SIGNAL_LAYERS = "M2-M7"
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP)")
 
 failures = []
 
@@ -102,7 +103,8 @@ def check_outline(layout, sizes):
             fail(f"outline: die width {die_width:.3f} um is not a multiple of {LEVEL['die_step']} um")
     area = 0.0
     for entry in layout.components.values():
-        if entry["master"] in sizes:
+        # fill and decap cells of a routed layout take up the rows and have no function
+        if entry["master"] in sizes and not PHYSICAL_ONLY.match(entry["master"]):
             w, h = sizes[entry["master"]]
             area += w * h
     utilization = area / (width * height)

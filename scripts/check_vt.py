@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""SLVT share of the standard cells and utilization of the core, from a placed or routed DEF."""
+"""SLVT share of the standard cells and utilization of the core, from a placed or routed DEF; --level
+names the specification whose utilization band applies (base or compact)."""
 import os
 import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import PLACED_UTILIZATION  # noqa: E402
+from check_floorplan import LEVELS  # noqa: E402
 from checklib import CannotRun, guarded, need, result  # noqa: E402
 from layout_db import Layout, lef_sizes  # noqa: E402
 
@@ -15,7 +16,7 @@ FLAVOUR = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
-def check(path):
+def check(path, band):
     need(path)
     layout = Layout(path)
     sizes = lef_sizes()
@@ -47,16 +48,21 @@ def check(path):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = area / core_area
     print(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, cells and macros {area:.1f} um2")
-    low, high = PLACED_UTILIZATION
+    low, high = band
     code |= result("utilization", low <= utilization <= high, f"{100 * utilization:.1f}%",
                    f"{100 * low:.0f}-{100 * high:.0f}%")
     return code
 
 
 def main():
-    if len(sys.argv) != 2:
-        raise SystemExit("usage: check_vt.py LAYOUT.def")
-    guarded("slvt_share", f"<={100 * SLVT_SHARE:.0f}%", lambda: check(sys.argv[1]))
+    args = sys.argv[1:]
+    level = "base"
+    if len(args) == 3 and args[0] == "--level" and args[1] in LEVELS:
+        level = args[1]
+        args = args[2:]
+    if len(args) != 1:
+        raise SystemExit(f"usage: check_vt.py [--level {'|'.join(LEVELS)}] LAYOUT.def")
+    guarded("slvt_share", f"<={100 * SLVT_SHARE:.0f}%", lambda: check(args[0], LEVELS[level]["placed"]))
 
 
 if __name__ == "__main__":
