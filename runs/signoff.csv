@@ -38,3 +38,16 @@ vdsp_tile_1g,setup_slack_ns,0.093078
 vdsp_tile_1g,synth_cells,54395
 vdsp_tile_1g,timed_endpoints,43576
 vdsp_tile_1g,wire_length_um,521557
+vdsp_tile_compact,bench_fft1024_cycles,2646
+vdsp_tile_compact,cell_area_um2,9113.68
+vdsp_tile_compact,core_area_um2,23488.5
+vdsp_tile_compact,die_area_um2,24858.3
+vdsp_tile_compact,excepted_endpoints,0
+vdsp_tile_compact,exceptions,2
+vdsp_tile_compact,hold_slack_ns,0.009341
+vdsp_tile_compact,period_ns,1.176
+vdsp_tile_compact,power_mw,119.254
+vdsp_tile_compact,setup_slack_ns,0.05349
+vdsp_tile_compact,synth_cells,51412
+vdsp_tile_compact,timed_endpoints,43588
+vdsp_tile_compact,wire_length_um,465030
