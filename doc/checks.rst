@@ -324,3 +324,72 @@ The grade's sign-off runs the twelve bench runs at a 1 ns clock with
 are those of A0 and B1 above: the test enable of ``u_gate_sin``, the link's
 spare register, the reset of ``sum_valid_q`` and the CORDIC writer's active
 flag for a twiddle destination.
+
+Compact derivative
+------------------
+
+``make own-checks-compact`` runs the same scripts on the derivative's routed
+layout in ``build/vdsp_tile_compact``, and three checks of its own. The scan,
+SLVT, utilization and idle-power checks take its ``7_route.v``,
+``7_route.def`` and ``7_route.spef``, and the idle-power check times them with
+the derivative's SDC and runs the benches with ``+stepping=b1`` at the base
+clock. The utilization check takes the derivative's band of 60 to 75%
+(``--level compact``), and the floorplan check its starting utilization, die
+goal and 1.728 um die step; the base band of 50 to 70% is unchanged. The
+four-state reset and the lane latency run on the patched copy of the sources,
+as for B1, and the spare check on the routed DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target of the specification
+     - limit
+     - bad input
+   * - pin plan (``make compact-pins``, ``scripts/check_pin_plan.py``)
+     - each interface on its edge in one contiguous group, each bus in bit
+       order, the AXI4-Lite channels in the order aw, w, b, ar, r, the scan
+       pins in chain order, the stream pins within the logic band, each
+       ``m_axis_`` pin at the height and on the layer of its ``s_axis_``
+       partner, the die width a multiple of 1.728 um
+     - no fault
+     - A0's placed and routed DEF, whose pins are in the pin placer's order
+       (92 faults, ``make compact-check-bad``)
+   * - floorplan at the derivative's level (``make compact-floorplan-check``)
+     - starting utilization 63%, die at most 25,000 um² on the 1.728 um step,
+       2.16 um margins and core-height step, utilization of 60 to 75%
+     - no fault
+     - A0's placement: die of 29,265 um², off the step, 57.5% utilization
+       (``make compact-check-bad``)
+   * - abutted pair (``make compact-pair``, ``scripts/abut_pair.py``)
+     - two tiles abutted, tile 0's stream out into tile 1's stream in and
+       tile 1's ``s_axis_tready`` into tile 0, meet setup and hold at the slow
+       and fast corners over a range of clock skew that holds tile 1 from
+       81 ps early to 38 ps late
+     - the range holds 81 ps early to 38 ps late, and timing just inside each
+       end meets and 1 ps outside fails
+     - the pair timed 1 ps beyond either end of the range that it reports
+       (``make compact-pair-bad``)
+
+The pair is two instances of the view netlist joined at the stream ports,
+with one clock port each. Both read the view's SPEF, the corner's Liberty and
+the functional SDC's uncertainty and on-chip variation, with scan held off;
+its other ports have no budget, so only paths between the tiles and inside
+each tile are timed, and only those through the joined nets are read. Tile 1's
+clock comes a source latency after tile 0's, which no derate scales, so one
+run at no skew gives each joined path's slack, and a skew moves it by
+itself. The script then times the pair again just inside and 1 ps outside
+each end of the range that it found.
+
+On ``compact_a`` every check passes: 16 chains of 633 to 634 flops, no
+unknown control output, 6.1% SLVT, 68.7% utilization, idle power 10.2% at TT
+(14.8% at SS), 14 cycles of lane latency, 2.65% of spares with a group within
+21.8 um, the pin plan, and the abutted pair from 177.7 ps early to 116.3 ps
+late (``runs/compact.rst``). Each of the three new checks failed on its bad
+input (``make compact-check-bad``, ``make compact-pair-bad``).
+
+The derivative's sign-off runs the twelve bench runs at 1.176 ns with
+``+stepping=b1``. Its mutant check catches 30 of the 30 general mutants and
+17 of the 20 control mutants, one of them proved equivalent. The survivors
+are those of B1 above: the link's spare register, the CORDIC writer's active
+flag for a twiddle destination, and the reset of ``sum_valid_q``.

@@ -447,3 +447,127 @@ grade limits before the grade's limits were locked, and corrected as below.
        release-digests`` in every ``make signoff``.
      - the release 1.1 run (``runs/release_1_1.rst``)
      - met
+
+Review of release 1.1
+---------------------
+
+A reading of release 1.1 and of one clean ``make signoff`` of it, which
+matched the README, gave two findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 24 10
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - F2
+     - ``make release-digests`` compared only the A0 and B1 DEFs of release
+       1.0. The grade's DEF of release 1.1 was printed in its record and
+       checked by nothing, so a changed grade layout would pass the release
+       run.
+     - minor
+     - ``runs/release_1_1.sha256`` holds the grade's DEF digest, and ``make
+       release-digests`` compares it in the grade's build folder beside the
+       two of release 1.0, reporting all three before it fails.
+     - ``make release-digests``, which passes on the release 1.1 build and
+       fails on the derivative's DEF in the grade's place; the release 1.2
+       run (``runs/release_1_2.rst``)
+     - met
+   * - F3
+     - The integration notes did not say that the pins of A0, B1 and the
+       grade are in the pin placer's order: the stream bits in no order,
+       stream in at 64 to 87 um and stream out at 47 to 58 um, and the
+       AXI4-Lite address bits among the command bits. Tiles of those layouts
+       need a routing channel between them.
+     - minor
+     - The Integration notes, section Pins and layers, say so and point to the compact
+       derivative as the layout that abuts.
+     - the Integration notes; ``make compact-check-bad``, whose pin-plan check
+       fails on A0's pins
+     - met
+
+Review of the compact derivative's plan
+---------------------------------------
+
+The plan of the compact derivative (the B1 function at the base clock in an
+outline of at most 25,000 um², with pins planned for abutment) was read
+against the requirements, the kit's pitches and the base layout's measured
+area before its limits were locked, and corrected as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 24 10
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - CR-1
+     - In a row of abutted tiles the tile pitch is the die width. The first
+       fit, 192.888 um, is 3,572 sites but 4,018.5 M5 pitches and 3,013.875
+       M7 pitches, so from the second tile on the north and south pins fall
+       off the top level's tracks, and snapping each tile to the grid opens
+       a gap at the stream edge that leaves all 67 stream connections open.
+     - serious
+     - The die width is a multiple of 1.728 um, the least common multiple of
+       the site and the M3, M5 and M7 pitches. The floorplan stage rounds the
+       width down to that step (``die_width_step`` in
+       ``flow/grade_compact.tcl``): 111 steps, 191.808 um.
+     - ``make compact-check`` (the floorplan check at the derivative's level
+       and the pin-plan check, both of which fail on A0's 208.44 um die), and
+       the pin plan, which puts each ``m_axis_`` pin on its partner's M4
+       track
+     - met
+   * - CR-2
+     - With 530 ps outside on both sides, each tile may use 611 ps inside, so
+       a joined path at the limits needs 1,222 ps of a 1,141 ps cycle, and
+       with both minimums at 0 ps hold fails once the receiving clock is more
+       than 8 ps late. No skew meets both.
+     - serious
+     - The derivative's limits put 611 ps outside on the stream ports, so
+       each side keeps its part within 530 ps, and the input minimum is
+       -30 ps. The joined path then meets setup with the receiving clock up
+       to 81 ps early and hold up to 38 ps late.
+     - the derivative's ``slack`` check (+53.5 ps setup at the slow corner,
+       on ``s_axis_tvalid`` into the stream-in unit; +9.3 ps hold at the fast
+       one), and ``make compact-pair``, which times two abutted tiles flat from
+       the hand-off views: they meet setup and hold with tile k+1 from
+       177.7 ps early to 116.3 ps late, and fail 1 ps beyond either end
+     - met; see the note below
+   * - CR-3
+     - The 2 um halos take about 2,100 um² of rows, so A0's routed cells
+       would fill 62.5% of the placeable rows, not 54% of the area outside
+       the macros, and a 60% cap on the band and channels cannot hold once
+       the tree and hold buffers are in.
+     - minor
+     - The specification states the density on the placeable rows (14,329
+       um², 60.5% at placement), and the placement density is set from it at
+       68%. No hold buffer serves a macro input, so the channel mouths needed
+       no reservation.
+     - the derivative's placement and global-route record
+       (``runs/compact.rst``): no overflow at global route, +23.8 ps at
+       placement with ideal clocks
+     - met
+   * - CR-4
+     - The outline goal was given both as 85% of A0 (24,875 um²) and as
+       25,000 um².
+     - minor
+     - One goal, 25,000 um², which the locked limits hold.
+     - the derivative's ``goals`` check: 24,858 um² against at most 25,000
+     - met
+
+The ready path of CR-2 runs the other way, from tile k+1's
+``s_axis_tready`` into tile k's ``m_axis_tready``. For that path tile k+1
+is the sending tile, so by the budgets alone it meets hold only up to 38 ps
+with tile k+1 early, and the range that the budgets guarantee in both
+directions is 38 ps either way. The delivered layout's ready path has
+177.7 ps of hold at the fast corner, so the pair meets the whole range of
+81 ps early to 38 ps late, but that rests on this layout's paths, not on the
+limits. A new layout of the derivative must be timed as a pair again, as
+``make signoff`` does.

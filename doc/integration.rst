@@ -107,6 +107,16 @@ The stream pins lie within the height of the logic band, away from the macro
 rows. Signals inside the tile use M2 to M7, and the SoC routes no signal over
 the tile. M8 and M9 carry the tile's power mesh.
 
+Within each edge, the pins of A0, B1 and the 1 GHz grade are in the pin
+placer's order, not in a planned one. The stream bits are in no order, the
+stream-in pins lie 64 to 87 um above the die's south edge and the stream-out
+pins 47 to 58 um, ``s_axis_tlast`` sits 15 um from its bus, and the AXI4-Lite
+address bits spread over 100 um among the command bits. Two tiles of these
+layouts therefore cannot abut on their stream edges: the SoC needs a routing
+channel between neighbours to join each ``m_axis_`` pin to its partner. The
+compact derivative (section Compact derivative below) is the layout whose
+pins are planned for abutment.
+
 Power
 -----
 
@@ -158,12 +168,14 @@ every gate passes the clock. The hold margin in shift at the fast corner is
 Hand-off views
 --------------
 
-``make views`` builds the views of both steppings and of the 1 GHz grade
-from a clean checkout, through routing and the B1 change. Those of A0 are in
-``build/vdsp_tile/views/``, those of B1 in ``build/vdsp_tile/b1/views/`` and
-those of the grade in ``build/vdsp_tile_1g/views/``, with the same file names
-except the GDS of B1 (``vdsp_tile_b1.gds``). The grade's SDC files are its
-own, with its clock and budgets. A second build from the same sources gave the same A0
+``make views`` builds the views of both steppings, of the 1 GHz grade and
+of the compact derivative from a clean checkout, through routing and the B1
+change. Those of A0 are in ``build/vdsp_tile/views/``, those of B1 in
+``build/vdsp_tile/b1/views/``, those of the grade in
+``build/vdsp_tile_1g/views/`` and those of the derivative in
+``build/vdsp_tile_compact/views/``, with the same file names except the GDS
+of B1 (``vdsp_tile_b1.gds``). The SDC files of the grade and of the
+derivative are their own, with their clock and budgets. A second build from the same sources gave the same A0
 DEF and netlist, byte for byte.
 
 .. list-table::
@@ -295,3 +307,69 @@ clock, so their budgets keep the base grade's share of the period. The
 SoC's bump map and power grid serve both grades unchanged, since the grade
 keeps the power mesh and the bump sites, but the SoC's supply budget must
 allow for the grade's higher power.
+
+Compact derivative
+------------------
+
+The compact derivative ``vdsp_tile_compact`` is a smaller tile for a row of
+tiles that abut on their stream edges. It has the B1 function at the base
+grade's clock, a die of 191.808 by 129.60 um (24,858 um², 85% of A0) and pins
+planned for abutment. Its views are built by ``make views`` in
+``build/vdsp_tile_compact/views/``, with the same file names as those of A0,
+and its sign-off configuration is ``signoff/vdsp_tile_compact.toml``. It has
+the A0 ports, by name and direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0 and B1
+     - compact derivative
+   * - die
+     - 208.44 x 140.40 um
+     - 191.808 x 129.60 um, a multiple of 1.728 um wide
+   * - stream pins
+     - in the pin placer's order, M4 and M6
+     - ``s_axis_tdata[0]`` to ``[63]``, ``tvalid``, ``tlast``, ``tready``
+       from south to north on M4, every 0.48 um from 48.972 um; each
+       ``m_axis_`` pin at its partner's height
+   * - north and south pins
+     - in the pin placer's order, M5 and M7
+     - by interface and channel in bit order on M7, every 0.704 um
+       (Specification, section Compact derivative)
+   * - budget of the stream ports
+     - 530 ps, input minimum 0 ps
+     - 611 ps, input minimum -30 ps
+   * - other budgets, clocks, modes
+     - as specified
+     - as A0
+   * - function
+     - A0 or B1 release rule
+     - B1
+   * - mean register clock arrival at SS, port registers
+     - 254 ps, within 11.2 ps
+     - 282 ps, within 10.9 ps
+   * - workload power at TT, whole tile
+     - 119.2 mW (SRAMs 108.1 mW, estimate)
+     - 119.3 mW (SRAMs 108.0 mW, estimate)
+   * - static IR drop, worst rail
+     - 1.08%, with each SRAM at 3 mW
+     - 1.67%, with each SRAM at 3 mW
+   * - hold margin in shift at FF
+     - +9.1 ps
+     - +9.3 ps
+
+Tiles of the derivative placed side by side at a pitch of their die width
+join tile k's ``m_axis_`` pins to tile k+1's ``s_axis_`` pins with no wire,
+and tile k+1's ``s_axis_tready`` to tile k's ``m_axis_tready``. The north and
+south pins of every tile then lie on the top level's M7 tracks. The SoC's
+clock tree must keep each tile's clock within 81 ps early and 38 ps late of
+its west neighbour's, measured at the mean register arrival, which the
+Liberty views give. Two abutted tiles timed flat from these views meet setup
+and hold over a wider range, tile k+1 from 177.7 ps early to 116.3 ps late
+(``make compact-pair``). A tile at either end of the row has an open stream
+edge, whose ports take the budgets above from whatever the SoC joins to them.
+
+The derivative has its own bump sites, in
+``signoff/vdsp_tile_compact.bumps.toml``, written from its own M9 straps, and
+the SoC's bump map must place a bump of the right rail on each of them.

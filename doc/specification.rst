@@ -956,3 +956,184 @@ that timing repair may not remove. The dispatcher's issue-and-mark loop
 stays one cycle, and no RTL change was needed. The runs are recorded in
 ``runs/grade_1g.rst``, and the sign-off configuration is
 ``signoff/vdsp_tile_1g.toml``.
+
+Compact derivative
+------------------
+
+The SoC carries twelve tiles, and the base outline leaves room: the routed
+cells of ``route_h`` fill 49% of its placeable rows. The compact derivative
+``vdsp_tile_compact`` recovers that area. It has the B1 function, built from
+the same patched RTL, at the base grade's 850 MHz clock, laid out anew in a
+smaller outline with pins planned so that a row of tiles abuts on the stream
+edges with no channel between neighbours. A0, B1 and the 1 GHz grade keep
+their layouts. Its settings are in ``flow/grade_compact.tcl``, its runs in
+``runs/compact.rst``, and its sign-off configuration is
+``signoff/vdsp_tile_compact.toml``. Every base target holds, and only these
+differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base grade
+     - compact derivative
+   * - die
+     - at most 29,300 um², set at RTL freeze
+     - at most 25,000 um² (about 85% of A0), about 3:2, the die width a
+       multiple of 1.728 um
+   * - budget of ``s_axis_`` and ``m_axis_``
+     - 530 ps outside, input minimum 0 ps
+     - 611 ps outside, input minimum -30 ps
+   * - pins
+     - by interface and edge, in the pin placer's order
+     - by the pin plan below
+   * - cells and macros over the core (utilization)
+     - 50 to 70%
+     - 60 to 75%
+
+Outline
+~~~~~~~
+
+The floorplan stage derives the outline from the first synthesis of the
+derivative: 51,432 cells and 14,607 um² of cells and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - derivation
+   * - core height
+     - 125.28 um (464 rows)
+     - √(14,607 / 0.63 / 1.5) = 124.3 um, rounded to the 2.16 um step
+   * - die width
+     - 191.808 um (111 steps of 1.728 um)
+     - 1.5 x 125.28 + 2 x 2.16 = 192.24 um, rounded down to the 1.728 um step
+   * - core width
+     - 187.488 um (3,472 sites)
+     - the die width less the 2.16 um margin on each side
+   * - die
+     - 191.808 x 129.60 um (24,858 um², 84.9% of A0)
+     - the core plus the margins
+   * - channel
+     - 20.736 um, 16.736 um between the halos
+     - (187.488 − 10 x 8.36) / 5, rounded down to the site
+   * - logic band
+     - 41.28 um, 37.28 um between the halos
+     - 125.28 − 2 x 42
+
+In a row of abutted tiles the tile pitch is the die width. A width that is a
+multiple of 1.728 um, the least common multiple of the site (0.054 um) and
+the M3, M5 and M7 pitches (0.036, 0.048 and 0.064 um), keeps every tile's
+sites, tracks and north and south pins on the grid of the first, and the edge
+tracks of neighbours a full pitch apart. The core height keeps the base grade's
+2.16 um step, where the rows and the SRAM pins' M4 grid meet, and the die
+margin is A0's 2.16 um. The macro arrangement is A0's: two rows of ten
+facing pairs, flush with the south and north core edges, with the twiddle
+banks in the centre pair. The placed and routed layout gave no reason to
+change it (``runs/compact.rst``).
+
+Cell density on the placeable rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rows leave out the macros and a halo of 2 um around each, 14,329 um² of
+the 23,488 um² core. The synthesized cells with taps and spares take 8,670 um²
+of them (60.5%), and A0's routed cells without fill would take 63.6%. The
+placement density is set from that figure at 68%, which leaves each bin room
+for the port buffers, the clock tree and the hold buffers. The band of cells
+and macros over the core runs from 60%, the starting utilization of 62%
+rounded down, to 75%, at which the placeable rows would be 74% full.
+
+Pin plan
+~~~~~~~~
+
+``flow/pin_plan.tcl`` finds each interface's ports by name and puts them on
+their edge in this order, on the tracks of their layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, in order
+     - layer and pitch
+   * - west
+     - ``s_axis_tdata[0]`` to ``[63]``, then ``s_axis_tvalid``,
+       ``s_axis_tlast`` and ``s_axis_tready``, south to north, centred in the
+       logic band (48.972 to 80.652 um)
+     - M4, every tenth track (0.48 um)
+   * - east
+     - each ``m_axis_`` pin at the height of its ``s_axis_`` partner
+     - M4, as the partner
+   * - north
+     - ``s_axil_`` by channel (aw, w, b, ar, r, each bus in bit order), then
+       ``lite_rst_n``, ``lite_phase``, ``clk`` and ``rst_n``, then
+       ``evt_data[0]`` to ``[15]`` and ``evt_valid``, then ``cmd_data[0]`` to
+       ``[127]``, ``cmd_valid`` and ``cmd_ready``, west to east (5.84 to
+       186.064 um)
+     - M7, every eleventh track (0.704 um)
+   * - south
+     - ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` for chain 0 to 15,
+       centred on the edge
+     - M7, every eleventh track
+
+The north groups follow the units that they serve in the A0 layout, from the
+register block in the west through the lite clock gate, the clock root and
+the event queue to the command queue in the east; ``clk`` then lies near the
+middle of the edge. The north and south pins are on M7, which carries no
+supply strap, so no pin lies beside the SRAMs' M5 straps. Because every tile's
+M4 tracks start from the same origin, tile k's ``m_axis_`` pins meet tile
+k+1's ``s_axis_`` pins by abutment.
+
+Timing at the abutted edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With no wire between tiles, a joined path from tile k's stream-out register
+to tile k+1's stream-in register is the two tiles' inside parts. The stream
+ports therefore have 611 ps outside, so that each tile keeps its part within
+the 530 ps that its neighbour assumes (1,176 − 611 − 35 = 530 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside
+     - inside the tile
+   * - ``s_axis_``, ``m_axis_``
+     - ``clk``
+     - 611 ps, input minimum -30 ps
+     - 530 ps
+   * - every other port
+     - as the base grade
+     - as the base grade
+     - as the base grade
+
+A joined path at both tiles' limits takes 1,060 ps of the 1,141 ps that the
+setup uncertainty leaves, so it meets setup with the receiving tile's clock up
+to 81 ps early. The -30 ps input minimum makes it meet hold with the receiving
+clock up to 38 ps late. The SoC's clock tree must keep each tile's clock
+within 81 ps early and 38 ps late of its west neighbour's.
+
+``s_axis_tready`` runs the other way, from tile k+1 into tile k's
+``m_axis_tready``, so for that path tile k+1 is the sending tile. By the
+budgets alone that path meets hold only up to 38 ps with tile k+1 early, not
+81. The delivered layout covers the whole range by its own paths: two tiles of
+``compact_a`` abutted and timed flat from the hand-off views (``make
+compact-pair``) meet setup and hold at the slow and fast corners with tile
+k+1 from 177.7 ps early, where the ready path's hold at the fast corner binds,
+to 116.3 ps late, where the stream's hold at the fast corner binds. The range
+rests on the measured paths of this layout, so a new layout of the derivative
+must be timed as a pair again.
+
+Clock tree, power and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree keeps A0's structure, and the cts stage derives the SRAM
+clock advance anew from the built tree. In ``compact_a`` the SRAM clocks come
+78 to 94 ps ahead of the register mean at the slow corner (47 ps on average
+at the fast corner), and the SRAM inputs keep +193.3 ps of setup at the slow
+corner and +51.9 ps of hold at the fast one (``make compact-macro-timing``).
+The M8 and M9 mesh of A0 is drawn again over the smaller outline by the same
+rules, and ``signoff/vdsp_tile_compact.bumps.toml`` holds the bump sites of
+this outline, written from its M9 straps. The spare groups are placed again
+from the new geometry, one in each channel and two rows along the band.
