@@ -83,7 +83,8 @@ check-bad:
 review:
 	python3 tests/unit/review/run.py --simulator "$(RTL_SIM)" --work build/review
 
-# the three placements run side by side and share the cores; a placement is the same at any thread count
+# the three placements run side by side and share the cores (a placement is the same at any thread count),
+# and so do the three equivalence checks and the three early runs
 CI_PLACE_THREADS ?= 5
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci
@@ -94,12 +95,8 @@ ci:
 	signoff run $(COMPACT_CONFIG) --only lock,design,bench -j 6 --out build/signoff/ci_compact
 	$(MAKE) floorplan
 	$(MAKE) -j 3 place grade-place compact-place LAYOUT_THREADS=$(CI_PLACE_THREADS)
-	$(MAKE) equiv
-	$(MAKE) grade-equiv
-	$(MAKE) compact-equiv
-	$(MAKE) early
-	$(MAKE) grade-early
-	$(MAKE) compact-early
+	$(MAKE) -j 3 equiv grade-equiv compact-equiv
+	$(MAKE) -j 3 early grade-early compact-early
 	$(MAKE) check check-bad grade-check compact-check compact-check-bad
 
 clean:
