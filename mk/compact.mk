@@ -54,7 +54,8 @@ compact-bumps: compact-place
 views-compact: compact-gds
 	$(compact_make) views-a0
 
-# the own checks on the derivative's routed layout, with the bench at the base clock
+# the own checks on the derivative's routed layout, with the bench at the base clock, and the SRAM inputs'
+# setup and hold, which the clock advance that the cts stage derives for this outline must leave
 COMPACT_CHECK_DIR := $(CHECK_DIR)/compact
 .PHONY: own-checks-compact compact-pins compact-spares compact-floorplan-check
 own-checks-compact:
@@ -64,7 +65,8 @@ own-checks-compact:
 	    CHECK_SPEF=$(COMPACT_BUILD)/7_route.spef CHECK_DIR=$(COMPACT_CHECK_DIR) CHECK_SDC=$(COMPACT_SDC) \
 	    CHECK_PLUSARGS=+stepping=b1 CHECK_LEVEL=compact || status=1; \
 	done; \
-	for check in b1-xprop b1-latency compact-spares compact-floorplan-check compact-pins compact-pair; do \
+	for check in b1-xprop b1-latency compact-spares compact-floorplan-check compact-pins compact-pair \
+	  compact-macro-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
