@@ -23,3 +23,4 @@ grade_b,sign-off (whole) PASS at 1 GHz,93.1,0.0,9.9,0,0,16329,61564
 release_1_1,make signoff (clean) A0 PASS; B1 OPEN (frozen M1 item); 1 GHz grade PASS (its figures),93.1,0.0,9.9,0,0,16329,61564
 compact_place_a,placement (compact derivative; ideal clocks),23.8,0.0,,0,,15979,57648
 compact_a,sign-off (whole) PASS (compact derivative; figures of its first run),53.5,0.0,9.3,0,0,16136,60080
+release_1_2,make signoff (clean) A0 PASS; B1 OPEN (frozen M1 item); 1 GHz grade PASS; compact derivative PASS (its figures),53.5,0.0,9.3,0,0,16136,60080
