@@ -379,7 +379,13 @@ each tile are timed, and only those through the joined nets are read. Tile 1's
 clock comes a source latency after tile 0's, which no derate scales, so one
 run at no skew gives each joined path's slack, and a skew moves it by
 itself. The script then times the pair again just inside and 1 ps outside
-each end of the range that it found.
+each end of the range that it found. It exits with 0 when the range holds
+81 ps early to 38 ps late and both confirmations agree, with 1 when the range
+is narrower or a confirmation disagrees, and with 2 when the pair could not be
+timed. With ``--skew`` it times the pair at that skew alone and exits with 0
+only if both corners meet setup and hold, and ``--beyond`` times it 1 ps
+outside the end that it names, which ``make compact-pair-bad`` expects to
+fail.
 
 On ``compact_a`` every check passes: 16 chains of 633 to 634 flops, no
 unknown control output, 6.1% SLVT, 68.7% utilization, idle power 10.2% at TT

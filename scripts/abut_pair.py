@@ -1,21 +1,5 @@
 #!/usr/bin/env python3
-"""Times two compact tiles abutted on their stream edges, from the hand-off views, and reports the range
-of clock skew between them in which the joined paths meet setup and hold.
-
-Tile 0's m_axis_ outputs drive tile 1's s_axis_ inputs, and tile 1's s_axis_tready drives tile 0's
-m_axis_tready, with no wire between them. Each tile has its own clock port; tile 1's clock comes SKEW ps
-after tile 0's (negative: earlier). The pair is timed flat, one corner a session, with the base
-uncertainty and on-chip variation, by flow/abut_pair.tcl.
-
-A skew shifts every joined path's slack by itself, since it is a source latency that no derate scales:
-a later tile 1 adds it to the setup slack of the paths into tile 1 and takes it from their hold slack,
-and does the opposite on the ready path into tile 0. One run at no skew therefore gives the range, and
-runs just inside and just outside each end confirm it.
-
-Exit 0 when the range holds the required one, 1 when it doesn't or a confirmation disagrees, 2 when the
-pair could not be timed. With --skew, the pair is timed at that skew alone: exit 0 if it meets setup and
-hold at both corners, else 1.
-"""
+"""Usage: abut_pair.py --views DIR --sdc SDC --layout CMD --work DIR [--skew PS | --beyond early|late]"""
 import argparse
 import json
 import os
@@ -173,7 +157,7 @@ def meets(slacks):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser = argparse.ArgumentParser(usage=__doc__.split(": ", 1)[1])
     parser.add_argument("--views", required=True, help="the derivative's views folder")
     parser.add_argument("--sdc", required=True, help="the derivative's functional SDC")
     parser.add_argument("--layout", required=True, help="the layout tool's command that runs a script")
