@@ -1,4 +1,4 @@
-lassign $argv out lanes file_list threads func_sdc
+lassign $argv out lanes file_list threads func_sdc sram_macro
 file mkdir $out
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -10,7 +10,7 @@ foreach vt {LVT RVT} {
   read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-read_liberty $lib_dir/fakeram7_256x32.lib
+read_liberty $lib_dir/$sram_macro.lib
 
 # DFFHQx4 has no scan twin, and cells under x1 crowd the pins
 set_dont_use {DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}

@@ -13,12 +13,12 @@ SS_LIBS := $(foreach vt,LVT RVT SLVT,\
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
-  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(SRAM_MACRO).lib
 
 # synthesis, with the stages and hints that the equivalence check needs
 $(BUILD_DIR)/synth/vdsp_tile.v: $(RTL_FILES) $(FILE_LIST) $(FUNC_SDC) constraints/vdsp_tile.ports.sdc tools/synth.tcl
 	mkdir -p $(BUILD_DIR)/synth
-	$(SYNTHESIS) tools/synth.tcl $(BUILD_DIR)/synth $(LANES) $(FILE_LIST) $(SYNTH_THREADS) $(FUNC_SDC) > $(BUILD_DIR)/synth/synth.log 2>&1 || (tail -20 $(BUILD_DIR)/synth/synth.log; exit 1)
+	$(SYNTHESIS) tools/synth.tcl $(BUILD_DIR)/synth $(LANES) $(FILE_LIST) $(SYNTH_THREADS) $(FUNC_SDC) $(SRAM_MACRO) > $(BUILD_DIR)/synth/synth.log 2>&1 || (tail -20 $(BUILD_DIR)/synth/synth.log; exit 1)
 	grep -h "FLOW-040\|^cells\|^area" $(BUILD_DIR)/synth/synth.log
 	python3 scripts/unit_cells.py $(BUILD_DIR)/synth/vdsp_tile.v > $(BUILD_DIR)/synth/unit_cells.txt
 	cat $(BUILD_DIR)/synth/unit_cells.txt
@@ -29,7 +29,7 @@ LAYOUT_RUN = $(LAYOUT) -exit
 # one layout stage: STAGE is the script under flow/, and its log is checked for
 # constraints that matched nothing and for tool errors
 define layout_stage
-	BUILD_DIR=$(BUILD_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) FLOW_GRADE=$(GRADE) OUTLINE_DEF=$(OUTLINE_DEF) $(LAYOUT) -exit flow/$(1).tcl > $(BUILD_DIR)/$(1).log 2>&1 || (tail -20 $(BUILD_DIR)/$(1).log; exit 1)
+	BUILD_DIR=$(BUILD_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) FLOW_GRADE=$(GRADE) SRAM_MACRO=$(SRAM_MACRO) OUTLINE_DEF=$(OUTLINE_DEF) $(LAYOUT) -exit flow/$(1).tcl > $(BUILD_DIR)/$(1).log 2>&1 || (tail -20 $(BUILD_DIR)/$(1).log; exit 1)
 	! grep -E "^\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matches nothing|no match)" $(BUILD_DIR)/$(1).log
 	! grep -E "^\[ERROR" $(BUILD_DIR)/$(1).log
 endef
