@@ -4,6 +4,7 @@ FILE_LIST ?= rtl/files.f
 RTL_FILES = $(shell grep -v "^\#" $(FILE_LIST) 2>/dev/null)
 FUNC_SDC ?= constraints/vdsp_tile.func.sdc
 GRADE ?=
+SRAM_MACRO ?= fakeram7_256x32
 SIGNOFF_CONFIG = signoff/vdsp_tile.toml
 CHECK_DIR = build/checks
 
@@ -21,6 +22,7 @@ include mk/b1_function.mk
 include mk/b1_compare.mk
 include mk/grade.mk
 include mk/compact.mk
+include mk/parity.mk
 include mk/picture.mk
 
 synth: $(BUILD_DIR)/synth/vdsp_tile.v
@@ -53,7 +55,7 @@ $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.def $(BUILD_DIR)/7_route.v $(BUILD
 # cells from the platform's GDS as instances, the SRAMs as black boxes
 PYTHON_EXE ?= python3
 $(BUILD_DIR)/vdsp_tile.gds: $(BUILD_DIR)/7_route.def flow/gds.py
-	$(PYTHON_EXE) flow/gds.py $< $@ > $(BUILD_DIR)/gds.log 2>&1 || (tail -20 $(BUILD_DIR)/gds.log; exit 1)
+	SRAM_MACRO=$(SRAM_MACRO) $(PYTHON_EXE) flow/gds.py $< $@ > $(BUILD_DIR)/gds.log 2>&1 || (tail -20 $(BUILD_DIR)/gds.log; exit 1)
 	tail -1 $(BUILD_DIR)/gds.log
 
 floorplan: $(BUILD_DIR)/1_floorplan.odb
@@ -104,12 +106,12 @@ clean:
 
 picture: $(BUILD_DIR)/5_place.def
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/5_place.def PICTURE_PNG=$(CURDIR)/doc/images/vdsp_tile_placed.png \
+	QT_QPA_PLATFORM=offscreen SRAM_MACRO=$(SRAM_MACRO) PICTURE_DEF=$(BUILD_DIR)/5_place.def PICTURE_PNG=$(CURDIR)/doc/images/vdsp_tile_placed.png \
 	  openroad -no_init -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 
 picture-routed: $(BUILD_DIR)/7_route.def
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/7_route.def PICTURE_PNG=$(CURDIR)/$(BUILD_DIR)/routed.png \
+	QT_QPA_PLATFORM=offscreen SRAM_MACRO=$(SRAM_MACRO) PICTURE_DEF=$(BUILD_DIR)/7_route.def PICTURE_PNG=$(CURDIR)/$(BUILD_DIR)/routed.png \
 	  openroad -no_init -exit flow/picture_routed.tcl > $(BUILD_DIR)/picture_routed.log 2>&1
 	convert $(BUILD_DIR)/routed.png -resize 800x -colors 32 PNG8:doc/images/vdsp_tile_routed.png
 
@@ -123,7 +125,7 @@ CHECK_NETLIST ?= $(BUILD_DIR)/5_place.v
 CHECK_DEF ?= $(BUILD_DIR)/5_place.def
 CHECK_SPEF ?=
 CELL_MODELS = $(CHECK_DIR)/cells.v
-NETLIST_MODELS = --model $(CELL_MODELS) --model tests/models/fakeram7_256x32.sv
+NETLIST_MODELS = --model $(CELL_MODELS) --model tests/models/$(SRAM_MACRO).sv
 OWN_CHECKS = check-scan xprop check-vt check-power check-latency
 
 $(CELL_MODELS): scripts/cell_models.py
@@ -142,7 +144,7 @@ check-vt:
 
 check-power: $(CELL_MODELS)
 	python3 scripts/check_power.py $(CHECK_NETLIST) $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
-	  $(NETLIST_MODELS) --simulator "$(NETLIST_ACTIVITY)" --threads $(CHECK_THREADS) --work $(CHECK_DIR)/power \
+	  $(NETLIST_MODELS) --macro $(SRAM_MACRO) --simulator "$(NETLIST_ACTIVITY)" --threads $(CHECK_THREADS) --work $(CHECK_DIR)/power \
 	  $(if $(CHECK_PLUSARGS),--plusargs "$(CHECK_PLUSARGS)") $(if $(CHECK_SDC),--sdc $(CHECK_SDC))
 
 check-latency:
@@ -175,7 +177,7 @@ own-checks-bad: $(CELL_MODELS)
 
 # hand-off views of each stepping; each corner's Liberty comes from a session of its own, and from
 # constraints without the outside driver, which would otherwise be counted into every arc
-views: views-a0 views-b1 views-grade views-compact
+views: views-a0 views-b1 views-grade views-compact views-parity
 
 # views of one routed database: $(1) its folder, $(2) the stage that names its database and parasitics,
 # $(3) its GDS
@@ -212,9 +214,9 @@ clock-report-corner:
 	sed -n "s/^clock_report: //p" $(BUILD_DIR)/clock_report.log > $(BUILD_DIR)/clock_report_$(LAYOUT_CORNER).txt
 	cat $(BUILD_DIR)/clock_report_$(LAYOUT_CORNER).txt
 
-# both steppings, the 1 GHz grade and the compact derivative from a clean checkout to GDS, the whole sign-off
-# run and the own checks of each, and the DEFs against the released ones; every part runs before the target
-# fails
+# both steppings, the 1 GHz grade and the compact and parity derivatives from a clean checkout to GDS, the
+# whole sign-off run and the own checks of each, and the DEFs against the released ones; every part runs
+# before the target fails
 SIGNOFF_CONFIG_B1 = signoff/vdsp_tile_b1.toml
 signoff: views
 	status=0; \
@@ -227,6 +229,8 @@ signoff: views
 	$(MAKE) --no-print-directory own-checks-grade || status=1; \
 	signoff run $(COMPACT_CONFIG) -D build=$(COMPACT_BUILD) -D a0=$(BUILD_DIR) || status=1; \
 	$(MAKE) --no-print-directory own-checks-compact || status=1; \
+	signoff run $(PARITY_CONFIG) -D build=$(PARITY_BUILD) -D a0=$(BUILD_DIR) || status=1; \
+	$(MAKE) --no-print-directory own-checks-parity || status=1; \
 	$(MAKE) --no-print-directory release-digests || status=1; \
 	exit $$status
 

@@ -12,8 +12,8 @@ source [file join [file dirname [info script]] vdsp_tile.ports.sdc]
 
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x32]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_*]
 
 # every port gets 4 ns of the 10 ns tester cycle
 source /opt/signoff/sdc.tcl

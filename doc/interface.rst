@@ -520,3 +520,105 @@ Order where requests meet
      - the read is served first
    * - an access in the first cycle after a reset ends
      - held by the ready output until the domain has left reset, then taken
+   * - a parity mismatch and a clear of ``ERROR[9]`` in one cycle (parity
+       derivative)
+     - the bit stays set and ``PARITY_ADDR`` takes the new mismatch
+   * - mismatches in several banks in one cycle (parity derivative)
+     - ``PARITY_ADDR`` takes the lowest bank number
+   * - a write of ``PARITY_INJECT`` and a bank write in one cycle (parity
+       derivative)
+     - the bank write uses the value before the register write
+
+Parity derivative
+-----------------
+
+The parity derivative (``vdsp_tile_parity``) has the B1 behaviour and these
+additions. Its ports are those of A0.
+
+Each bank word has two parity bits beside its 32 data bits. Bit 32 is the even
+parity of bits 31:16 (I, or the upper twiddle entry) and bit 33 that of bits
+15:0 (Q, or the lower entry). Every write stores both bits of its data, and
+every read of a data bank by a unit (lanes, add/subtract, CORDIC, code
+generator, stream out) and every twiddle bank read by a lane is checked. A
+word whose bit 32 differs from the parity of its bits 31:16 has an I
+mismatch, and one whose bit 33 differs from the parity of bits 15:0 a Q
+mismatch. The data are used as read.
+
+A word that has not been written since power-up holds unknown parity, and a
+read of it may or may not report a mismatch. Firmware must therefore write
+every word of a bank that it will read. Resets keep the banks and their parity
+bits.
+
+A mismatch has three effects:
+
+* ``ERROR[9]`` is set (sticky, write 1 to clear, like the other bits);
+* the completion event of the command whose unit read the word has bit 13 set,
+  whether the read was its first or its last (in a chained pair, the event of
+  the unit that read the bank);
+* ``PARITY_ADDR`` records the mismatch when ``ERROR[9]`` is 0 in that cycle or
+  a write of 1 to ``ERROR[9]`` acts in that cycle.
+
+Bit 13 of an error event stays 0. The registers differ from the base tile as
+follows. All other addresses answer as in the base tile, so 0x01C and 0x020
+still answer SLVERR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - content
+     - reset
+   * - 0x004
+     - ``CONFIG``
+     - RO
+     - as in the base tile, and [24] 1 for parity (0 on the other levels), so
+       it reads 0x0104_1002
+     - none
+   * - 0x00C
+     - ``ERROR``
+     - W1C
+     - as in B1, and [9] parity mismatch
+     - 0, by ``rst_n``
+   * - 0x024
+     - ``PARITY_ADDR``
+     - RO
+     - [7:0] word address, [12:8] bank (0 to 15 for DB0 to DB15, 16 to 19 for
+       TW0 to TW3), [16] I mismatch, [17] Q mismatch, other bits 0
+     - 0, by ``rst_n``
+   * - 0x028
+     - ``PARITY_INJECT``
+     - RW
+     - [19:0] bank select (bit k for bank k, numbered as in ``PARITY_ADDR``),
+       [30] invert the I parity, [31] invert the Q parity, other bits read 0
+     - 0, by ``lite_rst_n``
+
+Writes of ``PARITY_ADDR`` answer OKAY and change nothing, as for the other
+read-only registers. ``PARITY_ADDR`` lives in the core domain and is read as it
+stands at the ``lite_clk`` edge that takes the read address, like ``ERROR``.
+
+While ``PARITY_INJECT`` selects a bank with bit 30 or bit 31 set, every write to
+that bank stores the selected parity bits inverted, until the register is
+written again or cleared. A stream-in load of the twiddle set writes all four
+twiddle banks, and each selected one gets inverted bits. A write of the
+register acts on bank writes from the core edge after the ``lite_clk`` edge
+that raises its write response. Nothing else in the tile reads the register.
+
+When several checked words mismatch in one cycle, ``ERROR[9]`` is set once and
+``PARITY_ADDR`` records the one in the lowest bank, with its own halves. No bank
+is read by two units in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - ``ERROR[9]`` and ``PARITY_ADDR``
+     - ``PARITY_INJECT``
+   * - ``rst_n`` low alone
+     - cleared
+     - keeps its value, so writes after the reset still store inverted bits
+   * - ``lite_rst_n`` low alone
+     - kept
+     - cleared, so writes store correct parity from the core edge after the
+       ``lite_clk`` edge that clears it

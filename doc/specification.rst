@@ -1137,3 +1137,110 @@ The M8 and M9 mesh of A0 is drawn again over the smaller outline by the same
 rules, and ``signoff/vdsp_tile_compact.bumps.toml`` holds the bump sites of
 this outline, written from its M9 straps. The spare groups are placed again
 from the new geometry, one in each channel and two rows along the band.
+
+Parity derivative
+-----------------
+
+A base station runs for years, and a flipped bit in a sample or twiddle bank
+would corrupt a transform without a trace. The parity derivative
+``vdsp_tile_parity`` stores a parity bit with each half of every bank word and
+reports a corrupted word when a unit reads it. It has the B1 function with
+parity, at the base 850 MHz clock, in the A0 outline with A0's pins and pin
+order, so that it drops into the slot of A0 and B1. A0, B1, the 1 GHz grade and
+the compact derivative keep their layouts. Its RTL is the B1 copy with the patch
+``eco/parity_rtl.patch`` applied after the B1 patch, its settings are in
+``flow/grade_parity.tcl``, and its sign-off configuration is
+``signoff/vdsp_tile_parity.toml``. Every base target holds, with the base
+constraints unchanged, and only these differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base grade
+     - parity derivative
+   * - SRAM macro
+     - ``fakeram7_256x32``, 8.36 x 42.0 um
+     - ``fakeram7_256x34``, 8.93 x 42.0 um, each taken at 3 mW
+   * - cells
+     - at most 100,000
+     - at most 106,000 (twice the estimate of 53,000)
+   * - outline, pins and pin order
+     - set at RTL freeze
+     - those of A0
+   * - starting utilization in the core
+     - 53%
+     - about 55.5%
+
+Parity bits
+~~~~~~~~~~~
+
+Bits 31:0 of a bank word keep their meaning (I in 31:16 and Q in 15:0, or two
+twiddle entries). Bit 32 is the even parity of bits 31:16 and bit 33 that of
+bits 15:0, so the XOR of bits 31:16 and bit 32 is 0 in a good word, and a
+single flipped bit in either half is seen. Every write stores the two bits of
+its data. Each writer (both lanes, add/subtract, CORDIC, code generator and the
+two stream-in ports) computes them from its own registered result as the write
+crossbar registers the word, so the macro inputs gain only width. Stream in
+computes them once for the twiddle word that it writes to all four twiddle
+banks.
+
+The test register ``PARITY_INJECT`` inverts the stored bit 32, bit 33 or both
+on every write to the banks that it selects (Interface document, section
+Parity derivative). The inversion sits between the write crossbar and each
+macro, two XOR gates a bank on the parity bits alone. The testbench makes its
+errors this way and reaches nothing inside the tile.
+
+Checks
+~~~~~~
+
+Every read whose data a unit uses is checked, beside the data's use and off its
+path. Each reader of the read crossbar (two lane readers, add/subtract A and B,
+CORDIC, code generator, stream-out even and odd) checks the word that it takes
+from the bank-side read register, so the check result is registered one cycle
+after that register, in the cycle in which the word can first leave the
+reader's buffer. The reader also carries the bank and word address of each read
+along its pipeline. The lanes take twiddle words straight from the macro, with
+no bank-side register, so each twiddle bank has its own check register, loaded
+in the cycle after a lane reads the bank with the result of a check on the
+macro output. Angles that are decoded are not read and so not checked. Stream in
+reads nothing.
+
+A mismatch in either half of a checked word sets ``ERROR[9]`` and marks the
+unit that read it, and the unit's completion event carries bit 13. The command
+itself runs to its end with the data as read. ``PARITY_ADDR`` records the bank,
+word address and halves of a mismatch whenever ``ERROR[9]`` is 0 or is being
+cleared in that cycle, so that a clear that meets a new mismatch keeps the new
+address. When several words mismatch in one cycle, the lowest bank number is
+recorded, data banks (0 to 15) ahead of twiddle banks (16 to 19). No bank is
+read by two readers in one cycle, so the choice is unique.
+
+A word that has not been written since power-up holds unknown parity, so a read
+of it may or may not flag. Firmware must write a bank before it reads it.
+Resets keep the bank contents with their parity bits. Every bench run writes
+what it reads, which the gate-level runs from random and all-ones starts
+confirm.
+
+Size
+~~~~
+
+The parity logic adds about 1,500 cells: the parity trees of seven writers and
+the stream-in twiddle word, the checks of eight readers and four twiddle banks,
+the address registers along the readers' pipelines, the twiddle check
+registers, the selection of the recorded address and the two registers. With
+the wider macros (479 um² more over twenty macros) and about 224 um² of parity
+logic, the starting utilization in the A0 core is about 55.5%, against A0's
+53%.
+
+Floorplan
+~~~~~~~~~
+
+The A0 arrangement is kept: ten macros along each of the south and north core
+edges in five facing pairs, the bank-side registers at the channel mouths.
+Each row of macros grows from 83.6 to 89.3 um, so each of the five channels
+narrows from 24.1 to about 22.9 um, and every bank bus gains two bits, about 6%
+more wires in the channels and the band. The floorplan stage places the macros
+by query with the channel derived from the macro width, and the cts stage
+derives the SRAM clock spine and advance from the placed macros. The spare
+groups are placed again from the new channels. The M8 and M9 straps and the
+bump sites of A0 stay.

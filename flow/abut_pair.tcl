@@ -13,7 +13,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram7_256x32.lef
+read_lef $platform/lef/$sram_macro.lef
 read_verilog $views/vdsp_tile.v
 read_verilog $design_dir/vdsp_pair.v
 link_design -hier vdsp_pair

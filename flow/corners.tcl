@@ -6,6 +6,7 @@ set threads [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) 
 
 # a session of a single corner names it in LAYOUT_CORNER
 set processes {slow SS fast FF}
+set sram_macro [expr {[info exists ::env(SRAM_MACRO)] && $::env(SRAM_MACRO) ne "" ? $::env(SRAM_MACRO) : "fakeram7_256x32"}]
 set corners [expr {[info exists ::env(LAYOUT_CORNER)] ? $::env(LAYOUT_CORNER) : {slow fast}}]
 define_corners {*}$corners
 foreach corner $corners {
@@ -19,7 +20,7 @@ foreach corner $corners {
   }
 
   # the SRAM has a typical view only, derated in the SDC
-  read_liberty -corner $corner $lib_dir/fakeram7_256x32.lib
+  read_liberty -corner $corner $lib_dir/$sram_macro.lib
 }
 
 set_thread_count $threads

@@ -5,6 +5,7 @@ import klayout.db as db
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 def_file, gds_file = sys.argv[1], sys.argv[2]
+sram_macro = os.environ.get("SRAM_MACRO") or "fakeram7_256x32"
 
 technology = db.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
@@ -18,7 +19,7 @@ config.lef_files = [os.path.join(platform, "lef", name) for name in (
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_R_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef",
-    "fakeram7_256x32.lef")]
+    f"{sram_macro}.lef")]
 config.macro_layout_files = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("L", "R", "SL")]
 
 layout = db.Layout()
@@ -29,7 +30,7 @@ top = layout.top_cell()
 empty = sorted({layout.cell(instance.cell_index).name for instance in top.each_inst()
                 if layout.cell(instance.cell_index).bbox().empty()})
 for name in empty:
-    if name != "fakeram7_256x32":
+    if name != sram_macro:
         raise SystemExit(f"gds: cell {name} has no layout")
 
 layout.write(gds_file)

@@ -28,7 +28,7 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # the SRAMs bring their supply on M4, and each draws 3 mW, so denser and wider M5 straps cross them
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_256x32} -halo {2 2 2 2}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [list $sram_macro] -halo {2 2 2 2}
 add_pdn_stripe -grid sram -layer M5 -width 0.312 -spacing 0.588 -pitch 1.8 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114 -max_rows 4

@@ -8,7 +8,10 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram7_256x32.lef
+
+# make names the SRAM in SRAM_MACRO, since its views are read before the grade's settings
+set sram_macro [expr {[info exists ::env(SRAM_MACRO)] && $::env(SRAM_MACRO) ne "" ? $::env(SRAM_MACRO) : "fakeram7_256x32"}]
+read_lef $platform/lef/$sram_macro.lef
 
 foreach vt {LVT RVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
@@ -17,7 +20,7 @@ foreach vt {LVT RVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-read_liberty $lib_dir/fakeram7_256x32.lib
+read_liberty $lib_dir/$sram_macro.lib
 
 set_thread_count $threads
 

@@ -9,15 +9,17 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layout_db import Layout, lef_sizes  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-MACRO = "fakeram7_256x32"
 
-# targets of each level's specification: the base outline, and the compact derivative's, whose die
-# width is a multiple of 1.728 um and whose die stays under its goal
+# targets of each level's specification: the base outline, the compact derivative's, whose die width is
+# a multiple of 1.728 um and whose die stays under its goal, and the parity derivative's, which keeps the
+# base outline set at the base start of 53 %, so its wider SRAMs and parity logic start at about 56 %
 LEVELS = {
     "base": {"settings": "flow/grade.tcl", "start": 0.53, "aspect": 1.5, "placed": (0.50, 0.70),
-             "die_step": None, "die_max": 29300.0},
+             "die_step": None, "die_max": 29300.0, "macro": "fakeram7_256x32"},
     "compact": {"settings": "flow/grade_compact.tcl", "start": 0.63, "aspect": 1.5, "placed": (0.60, 0.75),
-                "die_step": 1.728, "die_max": 25000.0},
+                "die_step": 1.728, "die_max": 25000.0, "macro": "fakeram7_256x32"},
+    "parity": {"settings": "flow/grade.tcl", "start": 0.53, "aspect": 1.5, "placed": (0.50, 0.70),
+               "die_step": None, "die_max": 29300.0, "macro": "fakeram7_256x34"},
 }
 LEVEL = LEVELS["base"]
 EDGE_STEP = 2.16
@@ -118,8 +120,8 @@ def check_outline(layout, sizes):
 
 def check_macros(layout, sizes, core):
     macros = {name: layout.box(name, sizes) for name, entry in layout.components.items()
-              if entry["master"] == MACRO and entry["x"] is not None}
-    unplaced = [n for n, e in layout.components.items() if e["master"] == MACRO and e["x"] is None]
+              if entry["master"] == LEVEL["macro"] and entry["x"] is not None}
+    unplaced = [n for n, e in layout.components.items() if e["master"] == LEVEL["macro"] and e["x"] is None]
     for name in unplaced:
         fail(f"macro {name} is not placed")
     twiddle = sorted(n for n in macros if "gen_tw[" in n)
@@ -165,7 +167,7 @@ def check_macros(layout, sizes, core):
 def check_keepouts(layout, sizes, macros):
     crowded = 0
     for name, entry in layout.components.items():
-        if entry["master"] == MACRO or entry["x"] is None or entry["master"] not in sizes:
+        if entry["master"] == LEVEL["macro"] or entry["x"] is None or entry["master"] not in sizes:
             continue
         box = layout.box(name, sizes)
         for macro_box in macros.values():

@@ -42,7 +42,7 @@ POWER = re.compile(r"-?\d+(\.\d+)?(e[-+]\d+)?$")
 RUNNING = 0.5
 
 
-def libraries(process, folder):
+def libraries(process, folder, macro):
     """Liberty files of one process corner, unpacked once into folder since packed ones read slowly."""
     source = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lib", "NLDM")
     paths = []
@@ -60,9 +60,9 @@ def libraries(process, folder):
                     os.rename(unpacked + ".part", unpacked)
                 path = unpacked
             paths.append(path)
-    macro = os.path.join(source, "fakeram7_256x32.lib")
-    need(macro)
-    return paths + [macro]
+    macro_library = os.path.join(source, f"{macro}.lib")
+    need(macro_library)
+    return paths + [macro_library]
 
 
 def escape(name):
@@ -312,12 +312,12 @@ def check(arguments):
 
     jobs = {}
     for process in PROCESSES:
-        library_list = " ".join(libraries(process, arguments.libraries))
+        library_list = " ".join(libraries(process, arguments.libraries, arguments.macro))
         for test in RUNS:
             environment = dict(os.environ, POWER_LIBS=library_list, POWER_DEF=os.path.abspath(arguments.layout),
                                POWER_SDC=os.path.abspath(arguments.sdc),
                                POWER_SPEF=os.path.abspath(arguments.spef) if arguments.spef else "",
-                               POWER_SCOPE=SCOPE, POWER_SAIF=activity[test],
+                               POWER_SCOPE=SCOPE, POWER_SAIF=activity[test], SRAM_MACRO=arguments.macro,
                                POWER_INSTANCES=os.path.join(folder, f"power_{process}_{test}.instances"))
             log = os.path.join(folder, f"power_{process}_{test}.log")
             jobs[(process, test)] = (arguments.timer + [os.path.join(ROOT, "scripts", "power.tcl")], log, environment)
@@ -374,6 +374,7 @@ def main():
     parser.add_argument("--model", action="append", default=[], help="cell and macro models, in order")
     parser.add_argument("--simulator", default=os.environ.get("NETLIST_ACTIVITY"),
                         help="command with {files}, {top}, {activity}, {scope} and {start} in it")
+    parser.add_argument("--macro", default="fakeram7_256x32", help="the SRAM macro, whose LEF and Liberty are read")
     parser.add_argument("--timer", nargs="+", default=["openroad", "-no_init", "-exit"])
     parser.add_argument("--libraries", default="build/checks/lib", help="folder for unpacked Liberty files")
     parser.add_argument("--work", default="build/checks/power")

@@ -1,5 +1,6 @@
 """Result line, guarded entry and tool runs shared by the project's own checks."""
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -66,7 +67,16 @@ def rtl_file_list(root, output, extra=()):
     need(listing)
     with open(listing) as source:
         files = [line.strip() for line in source if line.strip() and not line.startswith("#")]
-    files += ["tb/vdsp_tile_tb.sv", "tests/models/fakeram7_256x32.sv", "tests/models/ICGx2_ASAP7_75t_L.sv"]
+    # the SRAM model is the one that the wrapper instantiates
+    macros = set()
+    for path in files:
+        need(os.path.join(root, path))
+        with open(os.path.join(root, path)) as source:
+            macros.update(re.findall(r"^\s*(fakeram\w+)\s+\w+\s*\(", source.read(), re.M))
+    if len(macros) != 1:
+        raise CannotRun(f"the RTL under {root} instantiates {len(macros)} kinds of SRAM macro "
+                        f"({', '.join(sorted(macros))}), not one")
+    files += ["tb/vdsp_tile_tb.sv", f"tests/models/{macros.pop()}.sv", "tests/models/ICGx2_ASAP7_75t_L.sv"]
     paths = [os.path.abspath(os.path.join(root, path)) for path in files] + [os.path.abspath(path) for path in extra]
     need(*paths)
     os.makedirs(os.path.dirname(os.path.abspath(output)), exist_ok=True)

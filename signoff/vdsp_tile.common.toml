@@ -15,6 +15,3 @@ reason = "bit 39 of a command is reserved, and no unit uses param1 above bit 3 o
 what = "unread_input"
 names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
 reason = "registers are 32-bit words, so the byte offset of an AXI4-Lite address is not decoded"
-
-[[macro]]
-name = "fakeram7_256x32"

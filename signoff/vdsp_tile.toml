@@ -10,6 +10,9 @@ synth = "$build/synth/vdsp_tile.v"
 def = "$build/7_route.def"
 gds = "$build/vdsp_tile.gds"
 
+[[macro]]
+name = "fakeram7_256x32"
+
 # modes, func with the base grade's clock and budgets
 [[mode]]
 name = "func"

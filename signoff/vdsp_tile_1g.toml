@@ -12,6 +12,9 @@ synth = "$build/synth/vdsp_tile.v"
 def = "$build/7_route.def"
 gds = "$build/vdsp_tile.gds"
 
+[[macro]]
+name = "fakeram7_256x32"
+
 # modes, func with the grade's clock and budgets
 [[mode]]
 name = "func"

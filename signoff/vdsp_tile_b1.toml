@@ -30,6 +30,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+[[macro]]
+name = "fakeram7_256x32"
+
 # modes, func with the base grade's clock and budgets
 [[mode]]
 name = "func"

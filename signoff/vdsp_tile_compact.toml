@@ -12,6 +12,9 @@ synth = "$build/synth/vdsp_tile.v"
 def = "$build/7_route.def"
 gds = "$build/vdsp_tile.gds"
 
+[[macro]]
+name = "fakeram7_256x32"
+
 # modes, func with the base clock and the budgets of abutted stream edges
 [[mode]]
 name = "func"
