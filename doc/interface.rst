@@ -527,7 +527,8 @@ Order where requests meet
      - ``PARITY_ADDR`` takes the lowest bank number
    * - a write of ``PARITY_INJECT`` and a bank write in one cycle (parity
        derivative)
-     - the bank write uses the value before the register write
+     - the order is free, so firmware changes the register only while the
+       banks that it selects are not written
 
 Parity derivative
 -----------------
@@ -540,9 +541,13 @@ parity of bits 31:16 (I, or the upper twiddle entry) and bit 33 that of bits
 15:0 (Q, or the lower entry). Every write stores both bits of its data, and
 every read of a data bank by a unit (lanes, add/subtract, CORDIC, code
 generator, stream out) and every twiddle bank read by a lane is checked. A
-word whose bit 32 differs from the parity of its bits 31:16 has an I
-mismatch, and one whose bit 33 differs from the parity of bits 15:0 a Q
-mismatch. The data are used as read.
+lane reads a twiddle bank only for a coefficient or for an angle that is not
+decoded (specification, section Memories), so a decoded angle, the sine bank
+in an element product and a last radix-2 stage read nothing and check
+nothing. Both halves of a word that is read are checked, also the half that a
+lane leaves unused. A word whose bit 32 differs from the parity of its bits
+31:16 has an I mismatch, and one whose bit 33 differs from the parity of bits
+15:0 a Q mismatch. The data are used as read.
 
 A word that has not been written since power-up holds unknown parity, and a
 read of it may or may not report a mismatch. Firmware must therefore write
@@ -596,14 +601,16 @@ still answer SLVERR.
 
 Writes of ``PARITY_ADDR`` answer OKAY and change nothing, as for the other
 read-only registers. ``PARITY_ADDR`` lives in the core domain and is read as it
-stands at the ``lite_clk`` edge that takes the read address, like ``ERROR``.
+stands at the ``lite_clk`` edge that takes the read address, like ``ERROR``,
+so it reads 0 while ``rst_n`` is low.
 
 While ``PARITY_INJECT`` selects a bank with bit 30 or bit 31 set, every write to
 that bank stores the selected parity bits inverted, until the register is
 written again or cleared. A stream-in load of the twiddle set writes all four
 twiddle banks, and each selected one gets inverted bits. A write of the
-register acts on bank writes from the core edge after the ``lite_clk`` edge
-that raises its write response. Nothing else in the tile reads the register.
+register acts on every bank write that issues after its write response.
+Firmware changes it only while no command writes the banks that it selects or
+deselects. Nothing else in the tile reads the register.
 
 When several checked words mismatch in one cycle, ``ERROR[9]`` is set once and
 ``PARITY_ADDR`` records the one in the lowest bank, with its own halves. No bank
