@@ -10,6 +10,7 @@ completion event of the reading unit, and loads PARITY_ADDR while ERROR[9] is cl
 CONFIG bit 24 reads 1.
 
 --- a/rtl/files.f
+--- a/rtl/files.f
 +++ b/rtl/files.f
 @@ -6,6 +6,7 @@
  rtl/vdsp_wxbar.sv
@@ -27,7 +28,7 @@ CONFIG bit 24 reads 1.
    input  logic            tlast_error,
 +  input  logic            parity_mismatch,
 +  input  logic [5:0]      parity_unit,
-+  input  logic [17:0]     parity_record,
++  input  logic [14:0]     parity_record,
  
    input  logic [15:0]     clear_mask,
    input  logic            clear_pulse,
@@ -37,7 +38,7 @@ CONFIG bit 24 reads 1.
    output logic [15:0]     error_bits,
 -  output logic [31:0]     evt_count
 +  output logic [31:0]     evt_count,
-+  output logic [17:0]     parity_addr
++  output logic [14:0]     parity_addr
  );
  
    localparam int DEPTH = 16;
@@ -54,8 +55,8 @@ CONFIG bit 24 reads 1.
    logic [31:0] count_q;
    logic [15:0] error_q;
    logic        clear_seen_q;
-+  logic [5:0]  parity_seen_q;
-+  logic [17:0] parity_addr_q;
++  logic [5:0]  parity_seen;
++  logic [14:0] parity_addr_q;
  
    logic [SOURCES-1:0] arrive;
    logic [15:0]        word [SOURCES];
@@ -64,7 +65,7 @@ CONFIG bit 24 reads 1.
      for (int u = 0; u < 6; u++) begin
        arrive[u + 1] = unit_done[u];
 -      word[u + 1] = {1'b0, unit_sat[u], 2'b00, 4'(u), unit_tag[u]};
-+      word[u + 1] = {1'b0, unit_sat[u], parity_seen_q[u] | parity_unit[u], 1'b0, 4'(u), unit_tag[u]};
++      word[u + 1] = {1'b0, unit_sat[u], parity_seen[u] | parity_unit[u], 1'b0, 4'(u), unit_tag[u]};
      end
    end
  
@@ -76,23 +77,33 @@ CONFIG bit 24 reads 1.
      error_set[15] = (unit_done[int'(UNIT_LANES)] && unit_sat[int'(UNIT_LANES)]) || (unit_done[int'(UNIT_ADDSUB)] && unit_sat[int'(UNIT_ADDSUB)]);
      error_set = error_set & ERROR_USED;
      error_clear = (clear_pulse && !clear_seen_q) ? clear_mask : 16'h0000;
-@@ -121,10 +128,29 @@
+@@ -121,10 +128,39 @@
      end
    end
  
-+  // a unit's parity flag lasts until its completion event has taken it
-+  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
-+      parity_seen_q <= 6'd0;
-+    end else begin
-+      parity_seen_q <= (parity_seen_q | parity_unit) & ~unit_done;
++  // a unit's parity flag lasts until its completion event has taken it; stream in reads no bank
++  for (genvar u = 0; u < 6; u++) begin : gen_parity_seen
++    if (u == int'(UNIT_SIN)) begin : gen_never
++      assign parity_seen[u] = 1'b0;
++    end else begin : gen_flag
++      logic seen_q;
++
++      always_ff @(posedge clk) begin
++        if (!rst_n || unit_done[u]) begin
++          seen_q <= 1'b0;
++        end else if (parity_unit[u]) begin
++          seen_q <= 1'b1;
++        end
++      end
++
++      assign parity_seen[u] = seen_q;
 +    end
 +  end
 +
 +  // the address loads while ERROR[9] is clear or being cleared, so a clear that meets a mismatch keeps the new one
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      parity_addr_q <= 18'd0;
++      parity_addr_q <= 15'd0;
 +    end else if (parity_mismatch && (!error_q[9] || error_clear[9])) begin
 +      parity_addr_q <= parity_record;
 +    end
@@ -127,7 +138,7 @@ CONFIG bit 24 reads 1.
 +
 +  output logic                          mismatch,
 +  output logic [UNITS-1:0]              unit_mismatch,
-+  output logic [17:0]                   record
++  output logic [14:0]                   record
 +);
 +
 +  localparam int READERS = LANES + 6;
@@ -201,7 +212,7 @@ CONFIG bit 24 reads 1.
 +  always_comb begin
 +    mismatch = 1'b0;
 +    unit_mismatch = '0;
-+    record = 18'd0;
++    record = 15'd0;
 +    for (int source = 0; source < SOURCES; source++) begin
 +      mismatch = mismatch | (|source_mismatch[source]);
 +      for (int unit = 0; unit < UNITS; unit++) begin
@@ -209,7 +220,7 @@ CONFIG bit 24 reads 1.
 +          unit_mismatch[unit] = unit_mismatch[unit] | (|source_mismatch[source]);
 +        end
 +      end
-+      record = record | (first[source] ? {source_mismatch[source], 3'b000, source_bank[source], source_word[source]} : 18'd0);
++      record = record | (first[source] ? {source_mismatch[source], source_bank[source], source_word[source]} : 15'd0);
 +    end
 +  end
 +
@@ -236,7 +247,7 @@ CONFIG bit 24 reads 1.
    input  logic [15:0] error_bits,
    input  logic [31:0] cmd_count,
    input  logic [31:0] evt_count,
-+  input  logic [17:0] parity_addr,
++  input  logic [14:0] parity_addr,
  
    output logic [15:0] clear_mask,
 -  output logic        clear_pulse
@@ -246,27 +257,25 @@ CONFIG bit 24 reads 1.
  );
  
    localparam logic [1:0] OKAY   = 2'b00;
-@@ -43,6 +46,11 @@
+@@ -43,6 +46,8 @@
    localparam logic [9:0] REG_CMD_COUNT = 10'h004;
    localparam logic [9:0] REG_EVT_COUNT = 10'h005;
    localparam logic [9:0] REG_SCRATCH   = 10'h006;
 +  localparam logic [9:0] REG_PARITY_ADDR   = 10'h009;
 +  localparam logic [9:0] REG_PARITY_INJECT = 10'h00a;
-+
-+  // bank select and the two inversions of PARITY_INJECT
-+  localparam logic [31:0] INJECT_USED = 32'hc00f_ffff;
  
    logic        reset_q;
    logic        aw_have_q;
-@@ -64,6 +72,7 @@
+@@ -64,6 +69,8 @@
    logic [31:0] scratch_q;
    logic        clear_q;
    logic [15:0] clear_mask_q;
-+  logic [31:0] inject_q;
++  logic [19:0] inject_banks_q;
++  logic [1:0]  inject_invert_q;
  
    logic        aw_take;
    logic        w_take;
-@@ -110,12 +119,14 @@
+@@ -110,12 +117,14 @@
      read_mapped = 1'b1;
      case (s_axil_araddr[11:2])
        REG_ID:        read_value = 32'h5644_5350;
@@ -277,25 +286,27 @@ CONFIG bit 24 reads 1.
        REG_CMD_COUNT: read_value = cmd_count;
        REG_EVT_COUNT: read_value = evt_count;
        REG_SCRATCH:   read_value = scratch_q;
-+      REG_PARITY_ADDR:   read_value = {14'd0, parity_addr};
-+      REG_PARITY_INJECT: read_value = inject_q;
++      REG_PARITY_ADDR:   read_value = {14'd0, parity_addr[14:13], 3'd0, parity_addr[12:0]};
++      REG_PARITY_INJECT: read_value = {inject_invert_q, 10'd0, inject_banks_q};
        default: begin
          read_value = 32'h0000_0000;
          read_mapped = 1'b0;
-@@ -140,6 +151,7 @@
+@@ -140,6 +149,8 @@
        bvalid_q <= 1'b0;
        rvalid_q <= 1'b0;
        scratch_q <= 32'h0000_0000;
-+      inject_q <= 32'h0000_0000;
++      inject_banks_q <= 20'd0;
++      inject_invert_q <= 2'b00;
        clear_q <= 1'b0;
      end else begin
        aw_have_q <= aw_have_d;
-@@ -164,6 +176,9 @@
+@@ -164,6 +175,10 @@
        if (serve_write && aw_addr_q == REG_SCRATCH) begin
          scratch_q <= (scratch_q & ~byte_mask) | (w_data_q & byte_mask);
        end
 +      if (serve_write && aw_addr_q == REG_PARITY_INJECT) begin
-+        inject_q <= ((inject_q & ~byte_mask) | (w_data_q & byte_mask)) & INJECT_USED;
++        inject_banks_q <= (inject_banks_q & ~byte_mask[19:0]) | (w_data_q[19:0] & byte_mask[19:0]);
++        inject_invert_q <= (inject_invert_q & ~byte_mask[31:30]) | (w_data_q[31:30] & byte_mask[31:30]);
 +      end
        clear_q <= serve_write && aw_addr_q == REG_ERROR;
      end
@@ -312,8 +323,8 @@ CONFIG bit 24 reads 1.
  
    assign clear_pulse = clear_q;
    assign clear_mask = clear_mask_q;
-+  assign inject_banks = inject_q[19:0];
-+  assign inject_invert = inject_q[31:30];
++  assign inject_banks = inject_banks_q;
++  assign inject_invert = inject_invert_q;
  
    // a clear lasts one cycle and never follows another directly
    assert property (@(posedge lite_clk) disable iff (!reset_q) clear_q |=> !clear_q);
@@ -421,8 +432,8 @@ CONFIG bit 24 reads 1.
    logic [31:0] evt_count;
 +  logic        parity_mismatch;
 +  logic [5:0]  parity_unit;
-+  logic [17:0] parity_record;
-+  logic [17:0] parity_addr;
++  logic [14:0] parity_record;
++  logic [14:0] parity_addr;
 +  logic [19:0] inject_banks;
 +  logic [1:0]  inject_invert;
  
