@@ -85,9 +85,9 @@ check-bad:
 review:
 	python3 tests/unit/review/run.py --simulator "$(RTL_SIM)" --work build/review
 
-# the three placements run side by side and share the cores (a placement is the same at any thread count),
-# and so do the three equivalence checks and the three early runs
-CI_PLACE_THREADS ?= 5
+# the four placements run side by side and share the cores (a placement is the same at any thread count),
+# and so do the four equivalence checks and the four early runs
+CI_PLACE_THREADS ?= 4
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci
 	$(MAKE) review
@@ -95,11 +95,13 @@ ci:
 	signoff run $(SIGNOFF_CONFIG_B1) --only lock,design,bench -j 6 --out build/signoff/ci_b1
 	signoff run $(GRADE_CONFIG) --only lock,design,bench -j 6 --out build/signoff/ci_1g
 	signoff run $(COMPACT_CONFIG) --only lock,design,bench -j 6 --out build/signoff/ci_compact
+	$(MAKE) parity-files
+	signoff run $(PARITY_CONFIG) --only lock,design,bench -j 6 --out build/signoff/ci_parity
 	$(MAKE) floorplan
-	$(MAKE) -j 3 place grade-place compact-place LAYOUT_THREADS=$(CI_PLACE_THREADS)
-	$(MAKE) -j 3 equiv grade-equiv compact-equiv
-	$(MAKE) -j 3 early grade-early compact-early
-	$(MAKE) check check-bad grade-check compact-check compact-check-bad
+	$(MAKE) -j 4 place grade-place compact-place parity-place LAYOUT_THREADS=$(CI_PLACE_THREADS)
+	$(MAKE) -j 4 equiv grade-equiv compact-equiv parity-equiv
+	$(MAKE) -j 4 early grade-early compact-early parity-early
+	$(MAKE) check check-bad grade-check compact-check compact-check-bad parity-check
 
 clean:
 	rm -rf $(BUILD_DIR)

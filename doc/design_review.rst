@@ -571,3 +571,110 @@ directions is 38 ps either way. The delivered layout's ready path has
 81 ps early to 38 ps late, but that rests on this layout's paths, not on the
 limits. A new layout of the derivative must be timed as a pair again, as
 ``make signoff`` does.
+
+Review of release 1.2
+---------------------
+
+A reading of what release 1.2 landed, and one clean ``make signoff``, gave one
+finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 24 10
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - F5
+     - ``scripts/abut_pair.py`` opened with a 20-line summary of its method,
+       exit codes and options, where the project's files begin with their
+       code.
+     - minor, style
+     - The script keeps a one-line usage, and the own-checks document gives
+       its method, exit codes and the ``--skew`` and ``--beyond`` options.
+     - the own-checks document, section on the compact derivative
+     - met
+
+Review of the parity derivative's plan
+--------------------------------------
+
+The plan of the parity derivative (the B1 function with a parity bit on each
+half of every bank word, in 256x34 macros, at the base clock in the A0 outline
+and pins) was read before its limits were locked, and corrected as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 24 10
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - PR-1
+     - With the new registers at the next free addresses, the ``regs`` run's
+       read of 0x01C would answer OKAY and its write of 0x020 would set
+       injection bits that nothing clears, so the stream run after it would
+       store 16 words of DB0 with bad parity, its events would carry bit 13,
+       and ``ERROR[9]`` would fail the run's B1 part.
+     - serious
+     - ``PARITY_ADDR`` at 0x024 and ``PARITY_INJECT`` at 0x028, which no run
+       probes. 0x01C, 0x020 and 0x02C still answer SLVERR.
+     - the twelve runs with ``+parity`` on the level's RTL, the ``regs`` run
+       with all its base checks, and the case ``unmapped_neighbours``
+     - met
+   * - PR-2
+     - With injection on the I parity alone, no run could make a Q mismatch,
+       so the twelve Q checks and their paths into ``ERROR[9]``, event bit 13
+       and ``PARITY_ADDR`` stayed unexercised.
+     - serious
+     - ``PARITY_INJECT`` selects banks in bits 19:0 and inverts the I parity
+       (bit 30) or the Q parity (bit 31).
+     - the cases ``data_q`` (add/subtract B in a data bank) and
+       ``twiddle_q`` (lane 1 in TW2), with ``data_i`` and ``twiddle_i``;
+       mutants 29 of 30 and 17 of 20, with no survivor in the parity logic
+     - met
+   * - PR-3
+     - With ``ERROR[9]`` set and ``PARITY_ADDR`` holding one mismatch, a clear
+       in the cycle of a new mismatch left the bit set (a set wins over a
+       clear) and kept the old address, so the new one was never reported.
+     - serious
+     - ``PARITY_ADDR`` loads on a mismatch when ``ERROR[9]`` is 0 or is being
+       cleared in that cycle, and the interface's table of requests that meet
+       has the case.
+     - the case ``clear_sweep``: a clear moved one core cycle a run over 20
+       runs across two mismatches in consecutive cycles, with every allowed
+       outcome seen, one of them only by the rule
+     - met
+   * - PR-4
+     - "Or expect the flag" could not be written: an unwritten word from a
+       random start has correct parity in both halves one time in four, and
+       from all ones it always mismatches.
+     - minor
+     - The specification tells firmware to write a bank before reading it,
+       and every run writes what it reads.
+     - the level's ``gatesim`` check: every run on the synthesized and final
+       netlists from three random starts and from all ones
+     - met
+   * - PR-5
+     - The lanes take twiddle words straight from the macro, with no
+       bank-side register, so a check one cycle after that register had
+       nothing to start from.
+     - minor
+     - Each twiddle bank has a check register of its own, loaded in the
+       cycle after a lane's read with the check of the macro output.
+     - the cases ``twiddle_i``, ``twiddle_q``, ``twiddle_sine`` and
+       ``two_banks_lanes``
+     - met
+   * - PR-6
+     - The starting utilization in the A0 core rises from 53% to about 55.5%
+       (479 um² of wider macros and about 224 um² of parity logic).
+     - minor
+     - The specification states it.
+     - the level's floorplan and placement record (``runs/parity.rst``):
+       55.7% at the floorplan, 54,293 synthesized cells
+     - met

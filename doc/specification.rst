@@ -1244,3 +1244,14 @@ by query with the channel derived from the macro width, and the cts stage
 derives the SRAM clock spine and advance from the placed macros. The spare
 groups are placed again from the new channels. The M8 and M9 straps and the
 bump sites of A0 stay.
+
+The first synthesis of the patched RTL gave 53,551 cells and, with the
+macros, 15,394 um², 55.4% of the A0 core of 27,777 um²::
+
+  floorplan: cells and macros 15394.1 um2, core 204.120 x 136.080 um
+  floorplan: macro channel 22.950 um, logic band 52.080 um
+
+Every SRAM pin stays on the M4 track grid, since the core edges keep A0's
+2.16 um step. The placement density and the repair margins are those of A0,
+and the run record of the derivative (``runs/parity.rst``) gives the
+placement, global route and sign-off figures against A0's.

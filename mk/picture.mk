@@ -17,3 +17,9 @@ picture-b1: $(B1_BUILD)/8_b1.def $(B1_BUILD)/b1_edit.tcl scripts/draw_b1_change.
 picture-grade: $(GRADE_BUILD)/7_route.def scripts/draw_floorplan.py scripts/layout_db.py
 	mkdir -p doc/images
 	python3 scripts/draw_floorplan.py $(GRADE_BUILD)/7_route.def doc/images/vdsp_tile_1g_floorplan.png
+
+# the parity derivative's floorplan as built, drawn as for A0
+.PHONY: picture-parity
+picture-parity: $(PARITY_BUILD)/7_route.def scripts/draw_floorplan.py scripts/layout_db.py
+	mkdir -p doc/images
+	python3 scripts/draw_floorplan.py $(PARITY_BUILD)/7_route.def doc/images/vdsp_tile_parity_floorplan.png

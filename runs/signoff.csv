@@ -51,3 +51,16 @@ vdsp_tile_compact,setup_slack_ns,0.05349
 vdsp_tile_compact,synth_cells,51412
 vdsp_tile_compact,timed_endpoints,43588
 vdsp_tile_compact,wire_length_um,465030
+vdsp_tile_parity,bench_fft1024_cycles,2646
+vdsp_tile_parity,cell_area_um2,9414.28
+vdsp_tile_parity,core_area_um2,27776.6
+vdsp_tile_parity,die_area_um2,29265
+vdsp_tile_parity,excepted_endpoints,0
+vdsp_tile_parity,exceptions,2
+vdsp_tile_parity,hold_slack_ns,0.008317
+vdsp_tile_parity,period_ns,1.176
+vdsp_tile_parity,power_mw,120.368
+vdsp_tile_parity,setup_slack_ns,0.066608
+vdsp_tile_parity,synth_cells,53531
+vdsp_tile_parity,timed_endpoints,45422
+vdsp_tile_parity,wire_length_um,528314

@@ -15,6 +15,10 @@ gds = "$build/vdsp_tile.gds"
 [[macro]]
 name = "fakeram7_256x34"
 
+# the A0 layout that the frozen table compares against names the 256x32 SRAM, whose views must be read
+[[macro]]
+name = "fakeram7_256x32"
+
 # modes, func with the base clock and budgets
 [[mode]]
 name = "func"
