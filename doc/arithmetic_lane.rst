@@ -165,8 +165,9 @@ The twiddle exponent of output ``X_k`` of butterfly ``b`` in a stage with
 
    e = ((b >> p) k 2^p 2^(11 - n)) mod 2048
 
-The stages with ``b >> p`` always 0 (the last radix-4 stage when ``n`` is
-even, and the radix-2 stage) therefore read no twiddles. In every stage
+The stages with ``b >> p`` always 0 (the last stage of a transform, the
+radix-4 stage when ``n`` is even and the radix-2 stage when ``n`` is odd)
+therefore read no twiddles. A stage issued with a smaller ``p`` reads them. In every stage
 command that the dispatcher accepts, whatever its size and ``p``, the
 exponents lie in quadrants 0 to 2, and the decoded ones are 0 and 512 (a
 quarter of a turn). The decoded exponents 1,024 and 1,536 are checked

@@ -399,3 +399,40 @@ The derivative's sign-off runs the twelve bench runs at 1.176 ns with
 17 of the 20 control mutants, one of them proved equivalent. The survivors
 are those of B1 above: the link's spare register, the CORDIC writer's active
 flag for a twiddle destination, and the reset of ``sum_valid_q``.
+
+Parity derivative
+-----------------
+
+``make own-checks-parity`` runs the scripts of A0 on the derivative's routed
+layout in ``build/vdsp_tile_parity``. The scan, SLVT, utilization and
+idle-power checks take its ``7_route.v``, ``7_route.def`` and
+``7_route.spef`` with the 256x34 macro's model and Liberty, and the idle-power
+check runs the benches with ``+stepping=b1 +parity`` at the base clock. The
+utilization check and the floorplan check take A0's band of 50 to 70% and the
+level's macro (``--level parity``). The four-state reset, whose idle run
+covers ``ERROR[9]``, ``PARITY_ADDR`` and ``PARITY_INJECT``, and the lane
+latency run on the level's patched copy of the sources, the spare check on the
+routed DEF, and ``make parity-macro-timing`` times the SRAM inputs one corner
+a session. The scripts are those of A0, whose bad inputs they fail (``make
+own-checks-bad``). They were not run again on bad inputs of this level.
+
+On ``parity_b`` every check passes: 16 chains of 658 to 659 flops, no unknown
+control output, 8.6% SLVT, 60.9% utilization, idle power 9.7% at TT (14.6% at
+SS), 14 cycles of lane latency, 2.46% of spares with a group within 22.2 um,
+and the SRAM inputs at +177.3 ps of setup at the slow corner and +58.1 ps of
+hold at the fast one (``runs/parity.rst``).
+
+The derivative's sign-off runs the twelve bench runs with ``+stepping=b1
++parity``, which add 24 parity cases to the regs, errors, chain, reset_core
+and reset_lite runs. Its mutant check catches 30 of the 30 general mutants
+and 18 of the 20 control mutants, one of them proved equivalent and one set
+aside by the command's rule because it changes only the SRAMs' idle pins (the
+CORDIC writer's active flag for a twiddle destination, a survivor on B1). The
+two survivors are those of B1 above: the link's spare register and the reset
+of ``sum_valid_q``. Coverage is 99.5% of lines and 99.4% of branches, and no
+parity line is uncovered. An earlier run, on the patch before its constant
+registers were removed, left two survivors in the lowest-bank selection
+of ``vdsp_parity``, which need mismatches from two units in one cycle. The
+cases ``two_units_lanes_addsub`` and ``two_units_fft_stream_out``, which move
+the second unit's command one cycle a run across the first one's mismatch,
+were written for them and catch both.

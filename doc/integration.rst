@@ -169,11 +169,12 @@ Hand-off views
 --------------
 
 ``make views`` builds the views of both steppings, of the 1 GHz grade and
-of the compact derivative from a clean checkout, through routing and the B1
-change. Those of A0 are in ``build/vdsp_tile/views/``, those of B1 in
-``build/vdsp_tile/b1/views/``, those of the grade in
-``build/vdsp_tile_1g/views/`` and those of the derivative in
-``build/vdsp_tile_compact/views/``, with the same file names except the GDS
+of the compact and parity derivatives from a clean checkout, through routing
+and the B1 change. Those of A0 are in ``build/vdsp_tile/views/``, those of B1
+in ``build/vdsp_tile/b1/views/``, those of the grade in
+``build/vdsp_tile_1g/views/``, those of the compact derivative in
+``build/vdsp_tile_compact/views/`` and those of the parity derivative in
+``build/vdsp_tile_parity/views/``, with the same file names except the GDS
 of B1 (``vdsp_tile_b1.gds``). The SDC files of the grade and of the
 derivative are their own, with their clock and budgets. A second build from the same sources gave the same A0
 DEF and netlist, byte for byte.
@@ -373,3 +374,63 @@ edge, whose ports take the budgets above from whatever the SoC joins to them.
 The derivative has its own bump sites, in
 ``signoff/vdsp_tile_compact.bumps.toml``, written from its own M9 straps, and
 the SoC's bump map must place a bump of the right rail on each of them.
+
+Parity derivative
+-----------------
+
+The parity derivative ``vdsp_tile_parity`` stores a parity bit with each half
+of every bank word and reports a corrupted word when a unit reads it. It has
+the B1 function at the base clock, in the A0 outline with the A0 pins in the
+same shapes, layers and order, so it drops into the slot of A0 and B1. Its
+views are built by ``make views`` in ``build/vdsp_tile_parity/views/``, with
+the same file names as those of A0, and its sign-off configuration is
+``signoff/vdsp_tile_parity.toml``. Its clocks, budgets, modes and SDC are
+those of A0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0 and B1
+     - parity derivative
+   * - SRAM macros
+     - twenty ``fakeram7_256x32``
+     - twenty ``fakeram7_256x34`` (8.93 x 42.0 um), bits 33:32 the parity
+   * - outline, pins, LEF abstract's pins
+     - as specified
+     - as A0
+   * - function
+     - A0 or B1 release rule
+     - B1, with parity
+   * - registers
+     - as specified
+     - ``CONFIG`` bit 24 set (0x0104_1002), ``ERROR[9]``, ``PARITY_ADDR``
+       (0x024) and ``PARITY_INJECT`` (0x028)
+   * - completion events
+     - bits 13:12 are 0
+     - bit 13 marks a parity mismatch in a word that the command read
+   * - mean register clock arrival at SS, port registers
+     - 254 ps, within 11.2 ps
+     - 275 ps, within 9.6 ps
+   * - workload power at TT, whole tile
+     - 119.2 mW (SRAMs 108.1 mW, estimate)
+     - 120.4 mW (SRAMs 108.1 mW, estimate)
+   * - static IR drop, worst rail
+     - 1.08%, with each SRAM at 3 mW
+     - 1.10%, with each SRAM at 3 mW
+   * - hold margin in shift at FF
+     - +9.1 ps
+     - +8.3 ps
+
+Firmware identifies the level by ``CONFIG`` bit 24. After power-up it must
+write every word of a bank before reading it, since an unwritten word holds
+unknown parity. A mismatch does not stop the command. Firmware that sees bit
+13 in a completion event reads ``PARITY_ADDR`` for the bank, word and halves
+of the first mismatch since ``ERROR[9]`` was last clear, and then clears
+``ERROR[9]`` by writing 1. ``PARITY_INJECT`` is for test only and must be 0
+in operation. Its value survives a core reset and is cleared by
+``lite_rst_n`` (Interface document, section Parity derivative).
+
+The SoC's bump map, power grid and floorplan serve the derivative unchanged,
+since it keeps A0's outline, pins, M8 and M9 straps and bump sites
+(``signoff/vdsp_tile.bumps.toml``).

@@ -137,8 +137,9 @@ per lane at element ``l`` of the destination. In a chained pair the group
 uses lane 0 alone, in sequence order.
 
 Each lane reads its two twiddle banks directly, twiddle bank ``2l`` for the
-cosine and ``2l + 1`` for the sine, one word each a cycle. The product and dot
-product take the coefficient ``c[i mod 256]`` from bank ``2l``.
+cosine and ``2l + 1`` for the sine, at most one word each a cycle and none
+for an angle that is decoded. The product and dot product take the
+coefficient ``c[i mod 256]`` from bank ``2l`` and read no sine.
 
 Stream units
 ~~~~~~~~~~~~

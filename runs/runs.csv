@@ -24,3 +24,7 @@ release_1_1,make signoff (clean) A0 PASS; B1 OPEN (frozen M1 item); 1 GHz grade 
 compact_place_a,placement (compact derivative; ideal clocks),23.8,0.0,,0,,15979,57648
 compact_a,sign-off (whole) PASS (compact derivative; figures of its first run),53.5,0.0,9.3,0,0,16136,60080
 release_1_2,make signoff (clean) A0 PASS; B1 OPEN (frozen M1 item); 1 GHz grade PASS; compact derivative PASS (its figures),53.5,0.0,9.3,0,0,16136,60080
+parity_place_a,placement (parity derivative; ideal clocks),-10.6,-10.6,,0,,16865,60435
+parity_a,sign-off (layout and timing) FAIL on frozen configuration (parity derivative; set aside for constant registers),84.2,0.0,8.3,0,0,16945,61932
+parity_place_b,placement (parity derivative; ideal clocks),-16.6,-43.8,,0,,16824,60210
+parity_b,sign-off (whole) PASS (parity derivative),66.6,0.0,8.3,0,0,16915,61771

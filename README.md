@@ -10,7 +10,9 @@ stream in and out on 64-bit AXI4-Stream, and registers sit on AXI4-Lite. The
 block is hardened flat as one level. A 1 GHz grade of the tile has the B1
 function and a layout of its own in the same outline and pins. A compact
 derivative has the B1 function at 850 MHz in an outline 15% smaller, with
-pins planned so that a row of tiles abuts on the stream edges.
+pins planned so that a row of tiles abuts on the stream edges. A parity
+derivative has the B1 function with a parity bit on each half of every bank
+word, in 256x34 macros, in the A0 outline and pins.
 
 ![floorplan as built: SRAMs by name, cells coloured by unit, spare groups and pins](doc/images/vdsp_tile_floorplan.png)
 
@@ -25,45 +27,54 @@ the 1 GHz grade's floorplan in `doc/images/vdsp_tile_1g_floorplan.png`
 The compact derivative's floorplan, drawn by `make picture-compact` from its
 routed layout `compact_a`.
 
+![the parity derivative as built: the A0 outline and pins, 256x34 macros with channels of 22.95 um](doc/images/vdsp_tile_parity_floorplan.png)
+
+The parity derivative's floorplan, drawn by `make picture-parity` from its
+routed layout `parity_b`.
+
 ## Targets and results
 
-Two steppings, a faster grade and a compact derivative are delivered. A0 is the routed layout
+Two steppings, a faster grade, a compact derivative and a parity derivative are delivered. A0 is the routed layout
 `route_h`; B1 is a metal-only respin of it that frees a command's source
 banks at its last read and adds a sticky saturation flag in `ERROR` bit 15.
 The 1 GHz grade (`grade_b`) has the B1 function, synthesized and laid out
 anew at a 1.000 ns clock in the A0 outline and with the A0 pins. The compact
 derivative (`compact_a`) has the B1 function at the base clock, laid out anew
-in a die of 24,858 um2 with its own pin plan. The figures
-come from `make signoff` with an empty build folder at commit `c7fa28a`,
-which rebuilt all four and ran the four sign-offs and the own checks
-(`runs/release_1_2.rst`, `runs/route_h.rst`, `runs/b1.rst`,
-`runs/grade_1g.rst`, `runs/compact.rst`). Figures that rest on the
-typical-only SRAM model are estimates. Where the limit of the grade or of the
-derivative differs, the limit column gives it after the base limit.
+in a die of 24,858 um2 with its own pin plan. The parity derivative
+(`parity_b`) has the B1 function with parity bits in twenty `fakeram7_256x34`
+macros, laid out anew at the base clock in the A0 outline and with the A0
+pins. The figures come from `make signoff` with an empty build folder at
+commit `0adc559`, which rebuilt all five and ran the five sign-offs and the
+own checks (`runs/release_1_3.rst`, `runs/route_h.rst`, `runs/b1.rst`,
+`runs/grade_1g.rst`, `runs/compact.rst`, `runs/parity.rst`). Figures that
+rest on the typical-only SRAM model are estimates. Where the limit of the
+grade or of a derivative differs, the limit column gives it after the base
+limit.
 
-| target | limit | A0 | B1 | 1 GHz grade | compact derivative | source |
-|---|---|---|---|---|---|---|
-| core clock, slow corner (SS 0.63 V 100 C) | 1,176 ps; 1,000 ps | setup +88.3 ps, hold +9.1 ps (fast) | the same | setup +93.1 ps, hold +9.9 ps (fast) | setup +53.5 ps, hold +9.3 ps (fast) | sign-off `slack` |
-| AXI4-Lite inputs, slow corner | 2,353 ps; 2,000 ps, both with a 1,290 ps budget | setup +544 ps | setup +542 ps | setup +198 ps | setup +541 ps (`runs/compact.rst`) | sign-off `slack` |
-| shift mode | 10 ns | setup +5.44 ns, hold +9.1 ps (fast) | the same | setup +5.46 ns, hold +9.9 ps (fast) | setup +5.49 ns, hold +9.3 ps (fast) | sign-off `slack` |
-| 1,024-point FFT at two lanes | at most 2,660 cycles | 2,646 cycles | 2,646 cycles | 2,646 cycles | 2,646 cycles | bench `test=workload` |
-| lane latency | at most 15 cycles | 14 cycles | 14 cycles | 14 cycles | 14 cycles | `make check-latency`, `b1-latency`, `grade-latency` |
-| cells | about 50,000 (at most 100,000) | 51,477 synthesized, 58,640 placed | 51,467 synthesized (patched RTL), 58,640 placed | 54,395 synthesized, 61,564 placed | 51,412 synthesized, 60,080 placed | sign-off `size`, `placement` |
-| outline | die at most 29,300 um2; the A0 outline and pins; at most 25,000 um2, width on the 1.728 um step | 208.44 x 140.40 um (29,265 um2), 58.1% | the same | the same outline, pins and pin order, 59.2% | 191.808 x 129.60 um (24,858 um2), 68.7%; its own pins by the pin plan | sign-off `goals`, `placement`, `frozen` |
-| static IR drop | at most 3%, SRAMs at 3 mW; 3.53 mW for the grade | 1.08% worst rail | 1.08% worst rail | 1.25% worst rail | 1.67% worst rail | sign-off `ir` |
-| SLVT share | at most 25% of cells | 6.3% | 6.3% | 14.8% | 6.1% | `make check-vt` |
-| idle standard-cell power | at most 15% of workload | 8.3% at TT (12.8% at SS) | 8.3% at TT (12.8% at SS) | 9.1% at TT (14.8% at SS) | 10.2% at TT (14.8% at SS) | `make check-power` |
-| spare cells | at least 2%, a group within 25 um | 2.58%, 22.4 um | 2.55% left, 22.4 um | 2.50%, 22.4 um | 2.65%, 21.8 um | `scripts/check_spares.py` |
-| scan | 16 chains within 10% | 632 to 633 flops, all shift | the same | the same | 633 to 634 flops, all shift | `make check-scan` |
-| port registers | 5% of the period | 11.2 ps at SS | 11.4 ps at SS | 8.9 ps at SS | 10.9 ps at SS | sign-off `clocks` |
-| clock slew at the registers, TT | at most 60 ps | 34.8 ps | 45.1 ps (the six source-only gates of the change) | 27.2 ps | 29.2 ps | sign-off `clocks` |
-| power (workload, TT) | | 119.2 mW, 108.1 mW of it SRAM (estimate) | the same | 140.4 mW, 126.7 mW of it SRAM (estimate) | 119.3 mW, 108.0 mW of it SRAM (estimate) | sign-off `power` |
-| coverage, mutants | 90%, 85% and 70% | 99.5% lines, 99.3% branches; 29 of 30, 18 of 20 | 99.5%, 99.3%; 30 of 30, 17 of 20 | 99.5%, 99.3%; 29 of 30, 17 of 20 | 99.5%, 99.3%; 30 of 30, 17 of 20 | sign-off `coverage`, `mutants` |
-| B1 change | at most 30 spare gates each, no cell added, moved or removed | | 25 and 3 gates, 141,637 cells placed as in A0 |  | | `make b1-gates` |
-| B1 layers | only V1 and above differ | | V1 to M7 differ, every layer through M1 equal, each new V1 cut on a pin of its net |  | | `make b1-layers`, `b1-via-landings` |
-| equivalence | netlist equal to the RTL | equivalent | equivalent to the patched RTL | equivalent to the patched RTL | equivalent to the patched RTL | `make equiv`, `b1-equiv`, `grade-equiv`, sign-off `equiv`, `rtl` |
-| pin plan | the derivative's plan: groups, bit order, partners, 1.728 um die step | | | | pass | `make compact-pins` |
-| abutted pair, skew of tile k+1 against tile k | 81 ps early to 38 ps late at least | | | | 177.7 ps early to 116.3 ps late | `make compact-pair` |
+| target | limit | A0 | B1 | 1 GHz grade | compact derivative | parity derivative | source |
+|---|---|---|---|---|---|---|---|
+| core clock, slow corner (SS 0.63 V 100 C) | 1,176 ps; 1,000 ps | setup +88.3 ps, hold +9.1 ps (fast) | the same | setup +93.1 ps, hold +9.9 ps (fast) | setup +53.5 ps, hold +9.3 ps (fast) | setup +66.6 ps, hold +9.6 ps (fast) | sign-off `slack` |
+| AXI4-Lite inputs, slow corner | 2,353 ps; 2,000 ps, both with a 1,290 ps budget | setup +544 ps | setup +542 ps | setup +198 ps | setup +541 ps (`runs/compact.rst`) | setup +608 ps (`runs/parity.rst`) | sign-off `slack` |
+| shift mode | 10 ns | setup +5.44 ns, hold +9.1 ps (fast) | the same | setup +5.46 ns, hold +9.9 ps (fast) | setup +5.49 ns, hold +9.3 ps (fast) | setup +5.46 ns, hold +8.3 ps (fast) | sign-off `slack` |
+| 1,024-point FFT at two lanes | at most 2,660 cycles | 2,646 cycles | 2,646 cycles | 2,646 cycles | 2,646 cycles | 2,646 cycles | bench `test=workload` |
+| lane latency | at most 15 cycles | 14 cycles | 14 cycles | 14 cycles | 14 cycles | 14 cycles | `make check-latency`, `b1-latency`, `grade-latency` |
+| cells | about 50,000 (at most 100,000) | 51,477 synthesized, 58,640 placed | 51,467 synthesized (patched RTL), 58,640 placed | 54,395 synthesized, 61,564 placed | 51,412 synthesized, 60,080 placed | 53,531 synthesized, 61,771 placed (ceiling 106,000) | sign-off `size`, `placement` |
+| outline | die at most 29,300 um2; the A0 outline and pins; at most 25,000 um2, width on the 1.728 um step | 208.44 x 140.40 um (29,265 um2), 58.1% | the same | the same outline, pins and pin order, 59.2% | 191.808 x 129.60 um (24,858 um2), 68.7%; its own pins by the pin plan | the A0 outline, pins and pin order, 60.9% | sign-off `goals`, `placement`, `frozen` |
+| static IR drop | at most 3%, SRAMs at 3 mW; 3.53 mW for the grade | 1.08% worst rail | 1.08% worst rail | 1.25% worst rail | 1.67% worst rail | 1.10% worst rail | sign-off `ir` |
+| SLVT share | at most 25% of cells | 6.3% | 6.3% | 14.8% | 6.1% | 8.6% | `make check-vt` |
+| idle standard-cell power | at most 15% of workload | 8.3% at TT (12.8% at SS) | 8.3% at TT (12.8% at SS) | 9.1% at TT (14.8% at SS) | 10.2% at TT (14.8% at SS) | 9.7% at TT (14.6% at SS) | `make check-power` |
+| spare cells | at least 2%, a group within 25 um | 2.58%, 22.4 um | 2.55% left, 22.4 um | 2.50%, 22.4 um | 2.65%, 21.8 um | 2.46%, 22.2 um | `scripts/check_spares.py` |
+| scan | 16 chains within 10% | 632 to 633 flops, all shift | the same | the same | 633 to 634 flops, all shift | 658 to 659 flops, all shift | `make check-scan` |
+| port registers | 5% of the period | 11.2 ps at SS | 11.4 ps at SS | 8.9 ps at SS | 10.9 ps at SS | 9.6 ps at SS | sign-off `clocks` |
+| clock slew at the registers, TT | at most 60 ps | 34.8 ps | 45.1 ps (the six source-only gates of the change) | 27.2 ps | 29.2 ps | 27.1 ps | sign-off `clocks` |
+| power (workload, TT) | | 119.2 mW, 108.1 mW of it SRAM (estimate) | the same | 140.4 mW, 126.7 mW of it SRAM (estimate) | 119.3 mW, 108.0 mW of it SRAM (estimate) | 120.4 mW, 108.1 mW of it SRAM (estimate) | sign-off `power` |
+| coverage, mutants | 90%, 85% and 70% | 99.5% lines, 99.3% branches; 29 of 30, 18 of 20 | 99.5%, 99.3%; 30 of 30, 17 of 20 | 99.5%, 99.3%; 29 of 30, 17 of 20 | 99.5%, 99.3%; 30 of 30, 17 of 20 | 99.5%, 99.4%; 30 of 30, 18 of 20 | sign-off `coverage`, `mutants` |
+| B1 change | at most 30 spare gates each, no cell added, moved or removed | | 25 and 3 gates, 141,637 cells placed as in A0 |  | |  | `make b1-gates` |
+| B1 layers | only V1 and above differ | | V1 to M7 differ, every layer through M1 equal, each new V1 cut on a pin of its net |  | |  | `make b1-layers`, `b1-via-landings` |
+| equivalence | netlist equal to the RTL | equivalent | equivalent to the patched RTL | equivalent to the patched RTL | equivalent to the patched RTL | equivalent to its patched RTL | `make equiv`, `b1-equiv`, `grade-equiv`, sign-off `equiv`, `rtl` |
+| pin plan | the derivative's plan: groups, bit order, partners, 1.728 um die step | | | | pass |  | `make compact-pins` |
+| abutted pair, skew of tile k+1 against tile k | 81 ps early to 38 ps late at least | | | | 177.7 ps early to 116.3 ps late |  | `make compact-pair` |
+| parity checks | I and Q mismatches in data and twiddle banks reported by `ERROR[9]`, `PARITY_ADDR` and event bit 13 | | | | | 24 bench cases pass, the clear swept across a mismatch cycle by cycle | bench `+parity` |
 
 A0 is signed off: its whole sign-off run gives SIGNOFF PASS and every own
 check passes. **B1 is not signed off.** Its whole run passes every check but
@@ -85,6 +96,12 @@ layout, and every own check passes on it, the pin plan and the abutted pair
 among them (`runs/compact.rst`). Two abutted tiles meet setup and hold with
 the east tile's clock from 177.7 ps early to 116.3 ps late against the west
 tile's, which holds the 81 ps early to 38 ps late that the SoC is given.
+
+The parity derivative is signed off: its whole sign-off run gives SIGNOFF
+PASS at its locked limits, with its first routed layout meeting timing in the
+narrower channels, and every own check passes on it, the SRAM input timing
+among them (`runs/parity.rst`). Its idle power at the slow corner is 14.6%,
+close to the 15% that the specification judges at TT, where it is 9.7%.
 
 ## Release 1.2
 
@@ -151,11 +168,11 @@ chip integration how to use them.
 | `tb/` | the self-checking top-level testbench and its run list |
 | `model/` | the bit-exact reference model, the bank-map sweep and the Murphi models of the dispatcher |
 | `tests/` | vectors and bad inputs written by the project (`tests/cases/`), simulation models of the macro and clock gate (`tests/models/`), unit benches (`tests/unit/`) |
-| `constraints/` | SDC by mode (`func`, `shift`), and the `func` of the 1 GHz grade and of the compact derivative |
-| `flow/` | one layout script per stage, OpenROAD commands and variables, with the settings that a grade may change (`flow/grade.tcl`, `flow/grade_1g.tcl`, `flow/grade_compact.tcl`), and the derivative's pin plan (`flow/pin_plan.tcl`) |
+| `constraints/` | SDC by mode (`func`, `shift`), and the `func` of the 1 GHz grade and of the compact derivative; the parity derivative uses the base SDC |
+| `flow/` | one layout script per stage, OpenROAD commands and variables, with the settings that a grade may change (`flow/grade.tcl`, `flow/grade_1g.tcl`, `flow/grade_compact.tcl`, `flow/grade_parity.tcl`), and the compact derivative's pin plan (`flow/pin_plan.tcl`) |
 | `scripts/` | the project's own checks and small utilities |
-| `eco/` | the B1 RTL patch, and the mapping of the B1 change onto the spare cells of the routed A0 netlist |
-| `signoff/` | sign-off configurations of A0, B1, the 1 GHz grade and the compact derivative, locked limits and bump sites |
+| `eco/` | the B1 RTL patch, the parity derivative's RTL patch (applied after it), and the mapping of the B1 change onto the spare cells of the routed A0 netlist |
+| `signoff/` | sign-off configurations of A0, B1, the 1 GHz grade and the compact and parity derivatives, locked limits and bump sites |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `doc/` | specification, interface, microarchitecture, arithmetic, review table, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -183,15 +200,17 @@ b1-fault-bench`). For B1 and the 1 GHz grade it runs the sign-off checks
 placement beside A0's, the equivalence of its placed netlist with the
 patched RTL, its early run and its floorplan and spare checks. For the
 compact derivative it runs the same, and its pin-plan check; the floorplan
-and pin-plan checks of the derivative must fail on A0's placement. The three
-placements run side by side on five layout threads each.
+and pin-plan checks of the derivative must fail on A0's placement. For the
+parity derivative it runs the same as for the grade, with the bench's parity
+cases (`+parity`). The four placements run side by side on four layout
+threads each, and so do the four equivalence checks and the four early runs.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | rebuilds A0, B1, the 1 GHz grade and the compact derivative to GDS and the hand-off views, runs the whole sign-off and the own checks of each, and compares the A0 and B1 DEFs with release 1.0 and the grade's with release 1.1 (`make release-digests`); outside CI, about 115 minutes |
-| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of A0 under `build/vdsp_tile/views/`, of B1 under `build/vdsp_tile/b1/views/`, of the grade under `build/vdsp_tile_1g/views/` and of the derivative under `build/vdsp_tile_compact/views/` |
+| `make signoff` | rebuilds A0, B1, the 1 GHz grade and the compact and parity derivatives to GDS and the hand-off views, runs the whole sign-off and the own checks of each, and compares the A0 and B1 DEFs with release 1.0, the grade's with release 1.1 and the compact derivative's with release 1.2 (`make release-digests`); outside CI |
+| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of A0 under `build/vdsp_tile/views/`, of B1 under `build/vdsp_tile/b1/views/`, of the grade under `build/vdsp_tile_1g/views/`, of the compact derivative under `build/vdsp_tile_compact/views/` and of the parity derivative under `build/vdsp_tile_parity/views/` |
 | `make own-checks`, `make own-checks-bad` | the project's own checks, and each on its bad input |
 | `make clock-report` | insertion delay and spread of each clock branch at the slow and fast corners, and the hold buffers by the endpoints they serve |
 | `make picture-floorplan`, `make picture-routed` | the pictures in `doc/images/` from the routed layout |
@@ -205,6 +224,9 @@ Other targets:
 | `make compact-signoff`, `make own-checks-compact` | the derivative to GDS and views with its whole sign-off, and its own checks, the abutted pair among them |
 | `make compact-pair`, `make compact-pair-bad` | two derivative tiles abutted and timed flat from the views: the range of clock skew in which the joined paths meet setup and hold, and the pair timed 1 ps beyond each end, where it must fail |
 | `make compact-check-bad` | the derivative's floorplan and pin-plan checks on A0's placement, where they must fail |
+| `make parity-place parity-early parity-equiv parity-check` | the parity derivative through placement in `build/vdsp_tile_parity` (`PARITY_BUILD`), with the A0 floorplan as outline, its early run, the equivalence of its placed netlist with its patched RTL, and its floorplan and spare checks |
+| `make parity-signoff`, `make own-checks-parity` | the parity derivative to GDS and views with its whole sign-off, and its own checks, the SRAM input timing among them |
+| `make picture-parity` | the parity derivative's floorplan picture from its routed layout |
 | `make macro-timing` | the worst setup and hold at the SRAM inputs at the slow and fast corners, for the layout in `BUILD_DIR` |
 | `make review` | bench runs of the cases DR-13 to DR-16 of `doc/design_review.rst`, each also on a copy of the RTL with the fault of its case, where it must fail |
 | `make model` | the Murphi models of the dispatcher (needs the `rumur` package) |
@@ -219,7 +241,9 @@ change goes into `eco/b1_rtl.patch`. The 1 GHz grade is built from that
 patch unchanged. Its constraints are `constraints/vdsp_tile_1g.func.sdc`,
 and its layout settings `flow/grade_1g.tcl`. The compact derivative is built from
 the same patch unchanged, with `constraints/vdsp_tile_compact.func.sdc` and
-`flow/grade_compact.tcl`. The frozen floorplan has a die of
+`flow/grade_compact.tcl`. The parity derivative is built from that patch
+followed by `eco/parity_rtl.patch`, with the base constraints and
+`flow/grade_parity.tcl`. The frozen floorplan has a die of
 208.44 x 140.40 um (29,265 um2) and a core of 204.12 x 136.08 um
 (27,777 um2).
 
@@ -228,16 +252,17 @@ Open items:
 - the B1 sign-off's `frozen` item `layer/M1`, a fault of the sign-off
   command (`signoff/pending`), for which `make b1-layers` and
   `make b1-via-landings` stand in;
-- three mutants survive on each stepping and on the compact derivative, and
-  four on the grade, above the bars, and `doc/checks.rst` gives the reason
-  for each;
+- three mutants survive on each stepping and on the compact derivative,
+  four on the grade and two on the parity derivative, above the bars, and
+  `doc/checks.rst` gives the reason for each;
 - the SRAM timing rests on the typical-only macro model with a derate;
 - the grade's idle power is 14.8% of its workload's at the slow corner,
   close to the 15% that the specification sets at the typical corner (9.1%
   there), because SLVT cells (14.8% of cells) raise its leakage;
 - the compact derivative's idle power is also 14.8% at the slow corner
-  (10.2% at the typical one), where leakage and the ungated root of the
-  tree take most of it;
+  (10.2% at the typical one), and the parity derivative's 14.6% (9.7% at the
+  typical one), where leakage and the ungated root of the tree take most of
+  it;
 - the 81 ps early end of the abutment range rests on the derivative's own
   ready path (177.7 ps of hold at the fast corner), not on the limits: by
   the budgets alone, `s_axis_tready`, which runs from the east tile into the
