@@ -101,7 +101,7 @@ ci:
 	$(MAKE) -j 4 place grade-place compact-place parity-place LAYOUT_THREADS=$(CI_PLACE_THREADS)
 	$(MAKE) -j 4 equiv grade-equiv compact-equiv parity-equiv
 	$(MAKE) -j 4 early grade-early compact-early parity-early
-	$(MAKE) check check-bad grade-check compact-check compact-check-bad parity-check
+	$(MAKE) check check-bad grade-check compact-check compact-check-bad parity-check parity-check-bad
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -414,7 +414,10 @@ covers ``ERROR[9]``, ``PARITY_ADDR`` and ``PARITY_INJECT``, and the lane
 latency run on the level's patched copy of the sources, the spare check on the
 routed DEF, and ``make parity-macro-timing`` times the SRAM inputs one corner
 a session. The scripts are those of A0, whose bad inputs they fail (``make
-own-checks-bad``). They were not run again on bad inputs of this level.
+own-checks-bad``). They were not run again on bad inputs of this level,
+except the floorplan check at the level's settings, which fails on A0's
+placement because its macros are the 256x32 SRAM (``make parity-check-bad``,
+in CI).
 
 On ``parity_b`` every check passes: 16 chains of 658 to 659 flops, no unknown
 control output, 8.6% SLVT, 60.9% utilization, idle power 9.7% at TT (14.6% at

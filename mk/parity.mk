@@ -49,6 +49,11 @@ parity-check: parity-place
 	python3 scripts/check_floorplan.py --level parity $(PARITY_BUILD)/5_place.def
 	python3 scripts/check_spares.py $(PARITY_BUILD)/5_place.def
 
+# the level's floorplan check must fail on A0's placement, whose macros are the 256x32 SRAM
+.PHONY: parity-check-bad
+parity-check-bad:
+	python3 scripts/check_floorplan.py --level parity $(A0_BUILD)/5_place.def; test $$? -eq 1
+
 parity-route: parity-files grade-outline
 	$(parity_make) route
 

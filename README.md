@@ -202,7 +202,7 @@ patched RTL, its early run and its floorplan and spare checks. For the
 compact derivative it runs the same, and its pin-plan check; the floorplan
 and pin-plan checks of the derivative must fail on A0's placement. For the
 parity derivative it runs the same as for the grade, with the bench's parity
-cases (`+parity`). The four placements run side by side on four layout
+cases (`+parity`), and its floorplan check must fail on A0's placement. The four placements run side by side on four layout
 threads each, and so do the four equivalence checks and the four early runs.
 
 Other targets:
