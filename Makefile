@@ -237,13 +237,15 @@ signoff: views
 	exit $$status
 
 # the released DEFs, which every later build must equal byte for byte: A0 and B1 of release 1.0, the 1 GHz
-# grade of release 1.1 and the compact derivative of release 1.2; every comparison runs before the target fails
+# grade of release 1.1, the compact derivative of release 1.2 and the parity derivative of release 1.3; every
+# comparison runs before the target fails
 .PHONY: release-digests
 release-digests:
 	status=0; \
 	(cd $(BUILD_DIR) && sha256sum -c $(CURDIR)/runs/release_1_0.sha256) || status=1; \
 	(cd $(GRADE_BUILD) && sha256sum -c $(CURDIR)/runs/release_1_1.sha256) || status=1; \
 	(cd $(COMPACT_BUILD) && sha256sum -c $(CURDIR)/runs/release_1_2.sha256) || status=1; \
+	(cd $(PARITY_BUILD) && sha256sum -c $(CURDIR)/runs/release_1_3.sha256) || status=1; \
 	exit $$status
 
 # setup and hold at the SRAM inputs, one corner a session
