@@ -676,5 +676,7 @@ and pins) was read before its limits were locked, and corrected as below.
      - minor
      - The specification states it.
      - the level's floorplan and placement record (``runs/parity.rst``):
-       55.7% at the floorplan, 54,293 synthesized cells
+       55.4% at the floorplan of ``parity_b`` with 53,531 synthesized cells
+       (55.7% in ``parity_a``), and placement and global route within the
+       plan's limits
      - met

@@ -1245,7 +1245,7 @@ derives the SRAM clock spine and advance from the placed macros. The spare
 groups are placed again from the new channels. The M8 and M9 straps and the
 bump sites of A0 stay.
 
-The first synthesis of the patched RTL gave 53,551 cells and, with the
+The synthesis of the patched RTL for ``parity_b`` gave 53,551 cells and, with the
 macros, 15,394 um², 55.4% of the A0 core of 27,777 um²::
 
   floorplan: cells and macros 15394.1 um2, core 204.120 x 136.080 um
