@@ -270,6 +270,24 @@ The AXI4-Lite inputs keep +608 ps at the slow corner: the worst endpoint of
 the sign-off timing table whose worst path starts at an ``s_axil_`` input is
 ``u_regs.ar_value_q[16]``, from ``s_axil_araddr[6]``.
 
+Floorplan check on the placed DEF
+---------------------------------
+
+The first CI run with the level (at ``0adc559``) failed its floorplan check
+on the placed DEF of ``parity_b``, which is byte for byte the one of the
+working build::
+
+  FAIL chain 0: does not reach scan_out[0] from scan_in[0] (355 flops traced)
+  FAIL chains: 303 scan flops are on no chain, such as ['gen_consumer[2].gen_link.chained_q$_SDFFE_PP0P_', ...]
+
+The scan-shift simulation of the routed netlist had passed, and so had the
+same check on the routed DEF. Placement repair had buffered chain 0 after
+``gen_consumer[5].gen_link.chained_q`` with a ``CKINVDCx20``, a clock
+inverter, and the check followed a chain only through cells named ``BUF``,
+``INV`` or ``HB``. It now passes through ``CKINV`` cells as well, finds 16
+chains of 658 to 659 flops on the placed DEF, and still fails on its bad
+input.
+
 Not checked
 -----------
 

@@ -40,7 +40,8 @@ PIN_SIDES = [
     ("scan_*", "south", {"M5", "M7"}),
 ]
 SIGNAL_LAYERS = "M2-M7"
-PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+# timing repair may buffer a chain with a clock inverter (CKINVDC), which is an inverter all the same
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP)")
 
 failures = []
