@@ -217,6 +217,13 @@ change logic that no bench run can reach, and are listed here as weaknesses.
        (``vdsp_cmac``)
      - the register copies the product's valid bit, which is reset, so it is
        0 from the second reset cycle on, and every reset lasts at least four
+       cycles
+
+Whether the sign-off command sets the test-enable mutant aside depends on
+whether its analysis finishes, so the general figure of every level is 29 or
+30 of 30 from run to run. In the release 1.3 build (``runs/release_1_3.rst``)
+it survived on A0, B1 and the compact and parity derivatives and was set
+aside on the grade. The figures below name the run that gave them.
 
 B1 stepping
 -----------
@@ -275,9 +282,10 @@ gates, 2.55% of spares left with a group within 22.4 um, differences on V1
 to M7 only, and 314 new or moved V1 cuts on 78 nets, each inside a pin of its
 net.
 
-On the patched RTL the mutant check draws the same mutants as on A0. It
-catches all 30 general mutants and 17 of the 20 control mutants, one of them
-proved equivalent. The test enable of ``u_gate_sin`` is set aside there. The
+In the sign-off run of ``b1``, on the patched RTL, the mutant check drew the
+same mutants as on A0. It caught all 30 general mutants and 17 of the 20
+control mutants, one of them proved equivalent, and set the test enable of
+``u_gate_sin`` aside. The
 link's spare register and the reset of ``sum_valid_q`` survive for the
 reasons above, and one more control mutant survives on B1 only:
 
@@ -395,8 +403,8 @@ late (``runs/compact.rst``). Each of the three new checks failed on its bad
 input (``make compact-check-bad``, ``make compact-pair-bad``).
 
 The derivative's sign-off runs the twelve bench runs at 1.176 ns with
-``+stepping=b1``. Its mutant check catches 30 of the 30 general mutants and
-17 of the 20 control mutants, one of them proved equivalent. The survivors
+``+stepping=b1``. In the run of ``compact_a`` its mutant check caught 30 of
+the 30 general mutants and 17 of the 20 control mutants, one of them proved equivalent. The survivors
 are those of B1 above: the link's spare register, the CORDIC writer's active
 flag for a twiddle destination, and the reset of ``sum_valid_q``.
 
@@ -427,8 +435,8 @@ hold at the fast one (``runs/parity.rst``).
 
 The derivative's sign-off runs the twelve bench runs with ``+stepping=b1
 +parity``, which add 24 parity cases to the regs, errors, chain, reset_core
-and reset_lite runs. Its mutant check catches 30 of the 30 general mutants
-and 18 of the 20 control mutants, one of them proved equivalent and one set
+and reset_lite runs. In the run of ``parity_b`` its mutant check caught 30 of
+the 30 general mutants and 18 of the 20 control mutants, one of them proved equivalent and one set
 aside by the command's rule because it changes only the SRAMs' idle pins (the
 CORDIC writer's active flag for a twiddle destination, a survivor on B1). The
 two survivors are those of B1 above: the link's spare register and the reset

@@ -44,7 +44,7 @@ in a die of 24,858 um2 with its own pin plan. The parity derivative
 (`parity_b`) has the B1 function with parity bits in twenty `fakeram7_256x34`
 macros, laid out anew at the base clock in the A0 outline and with the A0
 pins. The figures come from `make signoff` with an empty build folder at
-commit `0adc559`, which rebuilt all five and ran the five sign-offs and the
+commit `52a63fb`, which rebuilt all five and ran the five sign-offs and the
 own checks (`runs/release_1_3.rst`, `runs/route_h.rst`, `runs/b1.rst`,
 `runs/grade_1g.rst`, `runs/compact.rst`, `runs/parity.rst`). Figures that
 rest on the typical-only SRAM model are estimates. Where the limit of the
@@ -68,7 +68,7 @@ limit.
 | port registers | 5% of the period | 11.2 ps at SS | 11.4 ps at SS | 8.9 ps at SS | 10.9 ps at SS | 9.6 ps at SS | sign-off `clocks` |
 | clock slew at the registers, TT | at most 60 ps | 34.8 ps | 45.1 ps (the six source-only gates of the change) | 27.2 ps | 29.2 ps | 27.1 ps | sign-off `clocks` |
 | power (workload, TT) | | 119.2 mW, 108.1 mW of it SRAM (estimate) | the same | 140.4 mW, 126.7 mW of it SRAM (estimate) | 119.3 mW, 108.0 mW of it SRAM (estimate) | 120.4 mW, 108.1 mW of it SRAM (estimate) | sign-off `power` |
-| coverage, mutants | 90%, 85% and 70% | 99.5% lines, 99.3% branches; 29 of 30, 18 of 20 | 99.5%, 99.3%; 30 of 30, 17 of 20 | 99.5%, 99.3%; 29 of 30, 17 of 20 | 99.5%, 99.3%; 30 of 30, 17 of 20 | 99.5%, 99.4%; 30 of 30, 18 of 20 | sign-off `coverage`, `mutants` |
+| coverage, mutants | 90%, 85% and 70% | 99.5% lines, 99.3% branches; 29 of 30, 18 of 20 | 99.5%, 99.3%; 29 of 30, 17 of 20 | 99.5%, 99.3%; 30 of 30, 17 of 20 | 99.5%, 99.3%; 29 of 30, 17 of 20 | 99.5%, 99.4%; 29 of 30, 18 of 20 | sign-off `coverage`, `mutants` |
 | B1 change | at most 30 spare gates each, no cell added, moved or removed | | 25 and 3 gates, 141,637 cells placed as in A0 |  | |  | `make b1-gates` |
 | B1 layers | only V1 and above differ | | V1 to M7 differ, every layer through M1 equal, each new V1 cut on a pin of its net |  | |  | `make b1-layers`, `b1-via-landings` |
 | equivalence | netlist equal to the RTL | equivalent | equivalent to the patched RTL | equivalent to the patched RTL | equivalent to the patched RTL | equivalent to its patched RTL | `make equiv`, `b1-equiv`, `grade-equiv`, sign-off `equiv`, `rtl` |
@@ -102,6 +102,32 @@ PASS at its locked limits, with its first routed layout meeting timing in the
 narrower channels, and every own check passes on it, the SRAM input timing
 among them (`runs/parity.rst`). Its idle power at the slow corner is 14.6%,
 close to the 15% that the specification judges at TT, where it is 9.7%.
+
+## Release 1.3
+
+Release 1.3 is built from commit `52a63fb` (`runs/release_1_3.rst`). One
+`make signoff` on a clean checkout rebuilt A0, B1, the 1 GHz grade and the
+compact and parity derivatives to GDS and views, ran the five sign-offs and
+every own check, and found the A0, B1, grade and compact DEFs equal to those
+of releases 1.0 to 1.2 byte for byte and the parity DEF equal to its record
+(204 minutes, exit 0). It adds the parity derivative's RTL patch, database,
+GDS and views (`build/vdsp_tile_parity/`), its bench cases, its run record,
+its section in `doc/integration.rst`, and its place in the specification,
+the interface and the review table. An earlier build of commit `0adc559`
+gave the same verdicts and DEFs; the commits after it add documents, the
+parity DEF to `make release-digests`, and a fix of the floorplan check's
+chain tracer that CI needed.
+
+| item | state |
+|---|---|
+| A0 sign-off | SIGNOFF PASS; every own check passes |
+| B1 sign-off | SIGNOFF OPEN: every check passes but `frozen`, item `layer/M1` (`tool:`, retried with signoff 1.6d); every own check passes |
+| 1 GHz grade sign-off | SIGNOFF PASS; every own check passes |
+| compact derivative sign-off | SIGNOFF PASS; every own check passes, the pin plan and the abutted pair among them |
+| parity derivative sign-off | SIGNOFF PASS, also with `--release`; every own check passes, the SRAM input timing among them |
+| released DEFs | A0, B1, grade and compact equal to releases 1.0 to 1.2 (`make release-digests`, which now also holds the parity derivative's DEF) |
+| surviving mutants | 3 on A0, on the grade and on the parity derivative, 4 on B1 and on the compact derivative, above the bars, each with its reason in `doc/checks.rst`; the clock gate's test-enable mutant survives in some runs and is set aside in others, so the general figure is 29 or 30 of 30 from run to run |
+| SRAM timing and power | estimates from the typical-only macro model |
 
 ## Release 1.2
 
@@ -209,7 +235,7 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | rebuilds A0, B1, the 1 GHz grade and the compact and parity derivatives to GDS and the hand-off views, runs the whole sign-off and the own checks of each, and compares the A0 and B1 DEFs with release 1.0, the grade's with release 1.1 and the compact derivative's with release 1.2 (`make release-digests`); outside CI |
+| `make signoff` | rebuilds A0, B1, the 1 GHz grade and the compact and parity derivatives to GDS and the hand-off views, runs the whole sign-off and the own checks of each, and compares the A0 and B1 DEFs with release 1.0, the grade's with release 1.1, the compact derivative's with release 1.2 and the parity derivative's with release 1.3 (`make release-digests`); outside CI |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of A0 under `build/vdsp_tile/views/`, of B1 under `build/vdsp_tile/b1/views/`, of the grade under `build/vdsp_tile_1g/views/`, of the compact derivative under `build/vdsp_tile_compact/views/` and of the parity derivative under `build/vdsp_tile_parity/views/` |
 | `make own-checks`, `make own-checks-bad` | the project's own checks, and each on its bad input |
 | `make clock-report` | insertion delay and spread of each clock branch at the slow and fast corners, and the hold buffers by the endpoints they serve |
