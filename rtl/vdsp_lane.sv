@@ -466,9 +466,20 @@ module vdsp_lane #(
     end
   end
 
+  // first reads of the last LATENCY cycles, cleared by reset so that no check outlives it
+  logic [LATENCY-1:0] first_read_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_read_q <= '0;
+    end else begin
+      first_read_q <= {first_read_q[LATENCY-2:0], a_fire && completes && !first_group_q && !dot_q};
+    end
+  end
+
   first_result_in_time: assert property (
     @(posedge clk) disable iff (!rst_n)
-    $past(a_fire && completes && !first_group_q && !dot_q, LATENCY) |-> y_valid || first_given_q
+    first_read_q[LATENCY-1] |-> y_valid || first_given_q
   );
 
   queue_never_overflows: assert property (

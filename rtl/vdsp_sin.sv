@@ -50,13 +50,15 @@ module vdsp_sin
   logic        spare_next;
   logic        consume;
   logic        main_load;
+  logic        twiddle_load;
 
-  // command
-  assign beats_start = cmd.dst[5:4] == SET_TW ? cmd.length : (cmd.length + 12'd1) >> 1;
+  // command; a producer's destination is unused, so it never loads the twiddle banks
+  assign twiddle_load = cmd.dst[5:4] == SET_TW && !linked;
+  assign beats_start = twiddle_load ? cmd.length : (cmd.length + 12'd1) >> 1;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      twiddle_q <= cmd.dst[5:4] == SET_TW;
+      twiddle_q <= twiddle_load;
       linked_q <= linked;
       odd_q <= cmd.length[0];
       beats_q <= beats_start;

@@ -277,6 +277,7 @@ module vdsp_tile
   // chained pairs
   logic [UNITS-1:0]       chained;
   logic [UNITS-1:0]       linked;
+  logic [UNITS-1:0][3:0]  link_consumer;
   logic [UNITS-1:0][3:0]  source;
   logic [UNITS-1:0]       result_valid;
   logic [UNITS-1:0][31:0] result_data;
@@ -288,7 +289,8 @@ module vdsp_tile
 
   for (genvar unit = 0; unit < UNITS; unit++) begin : gen_producer
     if (PRODUCERS[unit]) begin : gen_linked
-      logic linked_q;
+      logic       linked_q;
+      logic [3:0] consumer_q;
 
       always_ff @(posedge clk) begin
         if (!rst_q) begin
@@ -298,16 +300,26 @@ module vdsp_tile
         end
       end
 
+      // the results go to the consumer that issued with this producer alone, because the consumer of
+      // an earlier pair can still be busy when the producer starts again
+      always_ff @(posedge clk) begin
+        if (producer_start[unit]) begin
+          consumer_q <= issue_cmd.unit;
+        end
+      end
+
       assign linked[unit] = linked_q;
+      assign link_consumer[unit] = consumer_q;
     end else begin : gen_never
       assign linked[unit] = 1'b0;
+      assign link_consumer[unit] = 4'd0;
     end
 
     // a writer takes every result at once
     always_comb begin
       result_ready[unit] = !linked[unit];
       for (int consumer = 0; consumer < UNITS; consumer++) begin
-        if (linked[unit] && chained[consumer] && source[consumer] == 4'(unit)) begin
+        if (linked[unit] && link_consumer[unit] == 4'(consumer) && chained[consumer] && source[consumer] == 4'(unit)) begin
           result_ready[unit] = link_ready[consumer];
         end
       end
@@ -329,7 +341,6 @@ module vdsp_tile
       logic        spare_valid_q;
       logic [31:0] spare_data_q;
 
-      // the link is dropped at completion, so that a later pair with the same producer finds one consumer
       always_ff @(posedge clk) begin
         if (!rst_q || unit_done[unit]) begin
           chained_q <= 1'b0;
@@ -349,7 +360,7 @@ module vdsp_tile
         offer_data = 32'd0;
         for (int producer = 0; producer < UNITS; producer++) begin
           if (source_q == 4'(producer)) begin
-            offer = chained_q && linked[producer] && result_valid[producer];
+            offer = chained_q && linked[producer] && link_consumer[producer] == 4'(unit) && result_valid[producer];
             offer_data = result_data[producer];
           end
         end
