@@ -74,6 +74,8 @@ index ``i`` of either table lies in word ``i >> 1``, in the upper half when
      - ``s``
      - ``-c``
 
+These negations are exact, so an entry of -32,768 gives 32,768.
+
 The forward factor is ``W = cos - j sin`` and the inverse factor (``param0[2]``
 set) is ``W = cos + j sin``. The twiddled value is
 ``y = sat16(rnd15(x * W))``.

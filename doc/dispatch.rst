@@ -111,7 +111,8 @@ because the interface document does not state them.
 A chained consumer uses ``src_b`` (add/subtract) and ``dst`` only, since its
 first operand comes over the link. A producer uses its sources only, since its
 results go over the link. The dot product and the correlation count as one
-result. A chained consumer at the head waits while the next entry is empty.
+result. A chained consumer at the head waits while the next entry is empty,
+but one that fails codes 1 to 4 is rejected at once.
 
 A chain is never longer than a pair. The pair check sees only the head and
 the next entry, so a producer that is itself chained would issue without its
@@ -129,13 +130,15 @@ Events arise in the cycle in which the event queue sees them: a completion in
 the unit's ``done`` cycle, and an error in the cycle after the rejection. They
 enter the 16-entry queue at the end of that cycle and leave one a cycle
 through the port register, so an event reaches ``evt_valid`` two cycles after
-it arises when the queue is empty. ``EVT_COUNT`` counts the cycles in which
-``evt_valid`` is high.
+it arises when the queue is empty. ``EVT_COUNT`` counts an event at the edge
+that ends its cycle on ``evt_valid``, so a read whose address is taken at that
+edge does not include it.
 
 An ``ERROR`` bit is set in the cycle after the event arises. The register port
 holds ``clear_pulse`` for one ``lite_clk`` cycle, which is two core cycles,
 and the clear acts in the first of them. A bit that is set in that cycle stays
 set. ``ERROR[8]`` is set by the stream-in ``tlast`` check and sends no event.
+For a beat taken in cycle b it reads 1 from cycle b+2.
 
 Resets
 ------
@@ -161,11 +164,12 @@ Write address and write data are taken separately, and each has its own
 ready. A held address or data word drops its ready until the write is served.
 One access is served at a time, on the ``lite_clk`` edge after its address
 (and, for a write, its data) was taken, and only while no response is
-waiting. A read is served first when both are waiting. The read value is
-captured at the edge that takes the read address, so a read whose address is
-taken at the edge where a write to the same register takes effect returns the
-old value. Address bits 1 and 0 are ignored. A write to a read-only register
-answers OKAY and changes nothing.
+waiting. An access that waits behind a response is served on the ``lite_clk``
+edge after the one that takes that response. A read is served first when both
+are waiting. The read value is captured at the edge that takes the read
+address, so a read whose address is taken at the edge where a write to the
+same register takes effect returns the old value. Address bits 1 and 0 are
+ignored. A write to a read-only register answers OKAY and changes nothing.
 
 Protocol models
 ---------------

@@ -195,10 +195,12 @@ A command is 128 bits on ``cmd_data``. It is taken on a rising edge where
      - address pattern of the destination
    * - 59:56
      - ``src_shift``
-     - stride exponent or radix bits of ``src_pattern``
+     - stride exponent or radix bits of ``src_pattern``, ignored for the
+       linear and bit-reversed patterns
    * - 63:60
      - ``dst_shift``
-     - stride exponent or radix bits of ``dst_pattern``
+     - stride exponent or radix bits of ``dst_pattern``, ignored for the
+       linear and bit-reversed patterns
    * - 79:64
      - ``param0``
      - unit parameter
@@ -215,8 +217,8 @@ Bank sets
 A bank set field is ``{size[1:0], base[3:0]}``. Size 0, 1 and 2 name an
 aligned set of 2, 4 or 8 data banks starting at data bank ``base``, which must
 be a multiple of the set size. Size 3 names the twiddle banks and is accepted
-only as the destination of stream in. Bank sets that a command does not use
-are ignored and need not be valid.
+only as the destination of stream in. Bank sets that a command does not use,
+and their patterns and shifts, are ignored and need not be valid.
 
 A vector of ``length`` elements occupies one set from element 0. Element
 ``a`` of a set of ``S = 2^s`` banks is held in bank ``base + f(a)`` at word
@@ -254,7 +256,7 @@ power of two, ``N = 2^n``.
    * - bit-reversed
      - ``i`` with its ``n`` bits reversed
      - reading an FFT result in natural order
-   * - constant-geometry, shift r (1 or 2)
+   * - constant-geometry, shift r (1 or 2, at most n)
      - ``i`` rotated right by ``r`` within ``n`` bits
      - operands of a radix-``2^r`` FFT stage
 
@@ -331,18 +333,31 @@ for bit.
    * - stream in
      - 0
      - ``length`` samples from ``s_axis``, two a beat (element ``2k`` in
-       bits 31:0); into the twiddle set one word a beat, written to every
-       twiddle bank
+       bits 31:0); into the twiddle set one word a beat, bits 31:0 of beat
+       ``k`` written to word ``k`` of every twiddle bank
      - ``dst``
    * - stream out
      - 0
-     - ``length`` samples to ``m_axis``, two a beat, ``tlast`` on the last beat
+     - ``length`` samples to ``m_axis``, two a beat, ``tlast`` on the last
+       beat, bits 63:32 of the last beat 0 when ``length`` is odd
      - ``src_a``
 
 FFT stages take ``param0[1:0]`` as the block scaling shift, ``param0[2]`` as
 inverse (conjugate twiddles), and ``param0[11:8]`` as the base-2 logarithm of
 the product of the radices of the earlier stages. The stage sequence, the
 twiddle exponents and the twiddle table are given in the specification.
+
+Outside a chained pair, stream in takes one beat a cycle while
+``s_axis_tvalid`` stays high, and stream out sends one beat a cycle while
+``m_axis_tready`` stays high.
+
+The dot product and the correlation write their results to the elements given
+above whatever ``dst_pattern`` and ``dst_shift`` say, and neither field is
+checked. The size rule of code 2 does not apply to their destination, but its
+alignment does, and for the dot product so does the minimum of ``LANES``
+banks. The base bits of the twiddle set, ``dst_pattern`` and ``dst_shift`` do
+not change the word addresses of a twiddle load, although the pattern and
+shift are checked as for any destination.
 
 Rejection
 ~~~~~~~~~
@@ -388,9 +403,11 @@ event with its tag and the code below is sent.
 A ``chain_unit`` above 5 is code 1. A chained command whose ``chain_unit``
 names its own unit is rejected with code 6 when the next entry is a command
 of that unit, and with code 5 when it is a command of another unit. Where
-several checks fail, the lowest code is sent. A rejection removes the head
-alone, so the producer behind a rejected consumer is then checked and run as
-an ordinary command.
+several checks fail, the lowest code is sent. An FFT stage given as a chained
+consumer is still checked as a stage, so a source or destination pattern or a
+length that a stage does not allow gives code 4, not 6. A rejection removes
+the head alone, so the producer behind a rejected consumer is then checked and
+run as an ordinary command.
 
 Issue and release
 ~~~~~~~~~~~~~~~~~
@@ -562,6 +579,9 @@ A mismatch has three effects:
   the unit that read the bank);
 * ``PARITY_ADDR`` records the mismatch when ``ERROR[9]`` is 0 in that cycle or
   a write of 1 to ``ERROR[9]`` acts in that cycle.
+
+``ERROR[9]``, and ``PARITY_ADDR`` when it records the mismatch, hold it before
+the completion event that carries bit 13 arises.
 
 Bit 13 of an error event stays 0. The registers differ from the base tile as
 follows. All other addresses answer as in the base tile, so 0x01C and 0x020

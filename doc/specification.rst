@@ -61,8 +61,9 @@ Targets
      - at most 15 cycles from a lane's first operand read to its first result
        write
    * - 1,024-point FFT
-     - at most 2,660 cycles at two lanes, from the handshake of the first
-       stage command to the last completion event
+     - at most 2,660 cycles at two lanes and 1,380 at four, from the
+       handshake of the first stage command to the last completion event.
+       Both allow the same 100 cycles of fill.
    * - B1 changes
      - at most 30 gates each, all from spare cells, with the layers through M1
        unchanged
