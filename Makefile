@@ -81,7 +81,7 @@ check-bad:
 	! python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def
 	! python3 scripts/check_spares.py tests/cases/spares_bad.def
 
-# bench runs of the second review's cases, on the design and on copies with the faults they must catch
+# bench runs of the cases that catch known faults, on the design and on copies with each fault put back
 review:
 	python3 tests/unit/review/run.py --simulator "$(RTL_SIM)" --work build/review
 

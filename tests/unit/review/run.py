@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bench runs for the cases of the second design review, on the design and on its broken copies."""
+"""Bench runs for the cases that catch known faults, on the design and on copies with each fault put back."""
 import argparse
 import os
 import re
@@ -19,6 +19,9 @@ CASES = (
     ("block_scaling", "lane_shift_carried.patch", "vdsp_tile_tb", None, ("fft",)),
     ("chain_of_three", "chain_producer_chained.patch", "vdsp_tile_tb", None, ("chain",)),
     ("read_room", "read_without_room.patch", "vdsp_tile_tb", None, ("chain", "streams")),
+    ("held_consumer", "link_any_consumer.patch", "vdsp_tile_tb", None, ("chain",)),
+    ("linked_stream_in", "stream_in_linked_twiddle.patch", "vdsp_tile_tb", None, ("chain",)),
+    ("reset_lanes", "lane_check_past.patch", "vdsp_tile_tb", None, ("reset_core",)),
 )
 
 
