@@ -94,7 +94,12 @@ Every unit core sees its operands and results as element streams with
 ``valid``, ``ready`` and 32-bit data, in sequence order. A reader turns a
 source set and pattern into an operand stream, a writer turns a result stream
 into bank writes, and a chained pair joins the producer's result stream to the
-consumer's first operand stream directly.
+consumer's first operand stream through the consumer's link register. Each
+producer records the unit of the consumer that issued with it, and only that
+consumer's link register takes its results and drives its ready. The consumer
+of an earlier pair can still be busy when the producer's unit starts again,
+for example a stream out held by ``m_axis_tready``, and it must not take the
+new pair's results.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +154,9 @@ the sequence, and stream out two readers alike. In a chained pair they pass
 one sample a cycle over the link. ``vdsp_sin`` takes a ``linked`` input with
 its start, which is high when it starts as the producer of a chained pair.
 It then hands the two halves of each beat over the link one after the other
-instead of to its two writers together.
+instead of to its two writers together. A producer's ``dst`` is unused, so
+with ``linked`` high the unit counts ``(length + 1) / 2`` beats even where
+``dst`` names the twiddle set.
 
 Banks and crossbars
 -------------------
