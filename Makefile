@@ -30,7 +30,8 @@ synth: $(BUILD_DIR)/synth/vdsp_tile.v
 # the flow's settings, with those of the grade that GRADE names
 FLOW_SETTINGS = flow/settings.tcl flow/grade.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl)
 
-$(BUILD_DIR)/1_floorplan.odb $(BUILD_DIR)/1_floorplan.def &: $(BUILD_DIR)/synth/vdsp_tile.v flow/floorplan.tcl $(FLOW_SETTINGS) $(OUTLINE_DEF)
+$(BUILD_DIR)/1_floorplan.odb $(BUILD_DIR)/1_floorplan.def &: $(BUILD_DIR)/synth/vdsp_tile.v flow/floorplan.tcl $(FLOW_SETTINGS) $(OUTLINE_DEF) \
+    flow/pins_a0.tcl flow/pin_plan.tcl
 	$(call layout_stage,floorplan)
 
 $(BUILD_DIR)/2_pdn.odb: $(BUILD_DIR)/1_floorplan.odb flow/pdn.tcl

@@ -137,11 +137,13 @@ set macro_halo 2.0
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# pins: a designed plan where the grade names one, else by interface, streams west and east in the
-# logic band, control north, scan south, in the pin placer's order
-if {$pin_plan ne ""} {
+# pins: those of the outline's layout, else a plan where the grade names one, else by interface,
+# streams west and east in the logic band, control north, scan south, in the pin placer's order
+if {$outline_def ne ""} {
+  puts "floorplan: pins from $outline_def"
+} elseif {$pin_plan ne ""} {
   source $pin_plan
-} elseif {$outline_def eq ""} {
+} else {
   set band_bottom [expr {$core_bottom + $macro_height + $macro_halo}]
   set band_top [expr {$core_top - $macro_height - $macro_halo}]
   proc port_names {block patterns} {

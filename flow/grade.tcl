@@ -8,7 +8,9 @@ set outline_def ""
 set start_utilization 0.53
 set aspect 1.5
 set die_width_step ""
-set pin_plan ""
+
+# A0 keeps the pins of its first release, so that a new layout of the tile keeps its LEF pins
+set pin_plan flow/pins_a0.tcl
 
 # placement, with the logic band held to 60 % so that units spread into the channels
 set place_density 0.60
