@@ -28,3 +28,12 @@ parity_place_a,placement (parity derivative; ideal clocks),-10.6,-10.6,,0,,16865
 parity_a,sign-off (layout and timing) FAIL on frozen configuration (parity derivative; set aside for constant registers),84.2,0.0,8.3,0,0,16945,61932
 parity_place_b,placement (parity derivative; ideal clocks),-16.6,-43.8,,0,,16824,60210
 parity_b,sign-off (whole) PASS (parity derivative),66.6,0.0,8.3,0,0,16915,61771
+route_i,sign-off (whole) PASS (A0 of the mended RTL; set aside: 389 of 424 pins moved),64.8,0.0,9.2,0,0,16286,59102
+b1_i,B1 metal respin on route_i (whole sign-off; frozen M1 item open; set aside with route_i),64.8,0.0,6.1,0,0,16286,59102
+grade_c,sign-off (whole) PASS at 1 GHz (mended RTL; set aside with route_i),64.4,0.0,9.2,0,0,16364,62071
+compact_b,sign-off (whole) PASS (compact derivative; mended RTL),74.7,0.0,8.9,0,0,16228,60600
+parity_c,sign-off (whole) PASS (parity derivative; mended RTL; set aside with route_i),71.2,0.0,8.8,0,0,16838,61195
+route_j,sign-off (whole) PASS (A0 of the mended RTL with its released pins),81.1,0.0,9.3,0,0,16021,58826
+b1_j,B1 metal respin on route_j (whole sign-off; frozen M1 item open),81.1,0.0,9.3,0,0,16021,58826
+grade_d,sign-off (whole) PASS at 1 GHz (mended RTL; A0's released pins),57.5,0.0,7.6,0,0,16334,62040
+parity_d,sign-off (whole) PASS (parity derivative; mended RTL; A0's released pins),60.9,0.0,9.2,0,0,16895,61567
