@@ -123,9 +123,10 @@ pipeline, and it is left out.
 Results
 -------
 
-The figures below come from ``make signoff`` with an empty build folder at
-commit ``cefff54`` (the layout ``route_h``, checked with its extracted
-parasitics).
+The figures below come from the layout ``route_j``, checked with its
+extracted parasitics (``runs/link_mend.rst``), except where a row names
+``route_h``, whose figures come from ``make signoff`` with an empty build
+folder at commit ``cefff54``.
 
 .. list-table::
    :header-rows: 1
@@ -133,21 +134,21 @@ parasitics).
    * - check
      - result
    * - ``scan_shift``
-     - pass: 16 chains of 632 to 633 flops (spread 0.2%), each shifts after
+     - pass: 16 chains of 633 to 634 flops (spread 0.2%), each shifts after
        exactly its length
    * - ``xprop`` (RTL)
      - pass: 0 unknown control outputs
    * - ``slvt_share``
-     - pass: 6.3%
+     - pass: 9.6%
    * - ``utilization``
-     - pass: 57.6%
+     - pass: 57.7%
    * - ``idle_power`` at TT
-     - pass: 8.3%
+     - pass: 8.9%
    * - ``idle_power`` at SS, shown only
-     - 12.8%
+     - 14.5%
    * - ``lane_latency`` (RTL)
-     - pass: 14 cycles for radix-4 stages and both element products, 12 for
-       radix-2 stages
+     - pass: 14 cycles for radix-4 stages and both element products (12 for
+       radix-2 stages in ``route_h``)
 
 On the netlist and DEF of ``route_h`` every bad input failed its check with
 exit 1 (``make own-checks-bad``): a cut chain (15 chains, one stopping after
@@ -184,46 +185,90 @@ cycle while the queue was empty (0.295 mW, 2.6 points), and the spare flops
 on the root clock with the 23 root buffers that fed only them (0.28 mW). The
 queue now loads a word only for a valid slot, and the spare flops take the
 crossbar gate's clock, which brought the figure to 8.3% at TT (12.8% at SS)
-in ``route_h``. The largest idle consumer is now the root clock tree
-(0.58 mW, 5.2 points), which feeds the ungated queue, dispatcher, event queue
-and port registers.
+in ``route_h``. The largest idle consumer is the root clock tree, which feeds
+the ungated queue, dispatcher, event queue and port registers. At TT it draws
+0.616 mW (5.4 points) of a workload of 11.31 mW of standard cells in
+``route_j``, against 0.577 mW (5.2 points) of 11.20 mW in ``route_h``. The
+tree builder made 348 clock buffers in 8 levels for ``route_j``, and the
+breakdown counts 80 cells of the tree on the ungated root.
+
+Bench cases with their faults
+-----------------------------
+
+``make review`` runs chosen bench cases on the RTL and again on a copy of the
+RTL with the fault of each case put back. It passes only when every case
+passes on the RTL and fails on its copy. Besides the cases of the Design
+review document, section Second review, it takes three cases of the base
+runs, which every level runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (run)
+     - what the case checks
+     - fault put back
+   * - ``held_consumer`` (``chain``)
+     - a stream out chained from add/subtract is held after two of its four
+       beats while a CORDIC square root chained from add/subtract runs on the
+       same producer unit. The stream out must send exactly its own beats,
+       and CORDIC must write all eight roots
+     - the link hands a producer's results to any consumer chained to that
+       unit (``tests/cases/link_any_consumer.patch``)
+   * - ``linked_stream_in`` (``chain``)
+     - a stream in whose ``dst`` names the twiddle set feeds a stream out,
+       and the stream in behind it takes its own two beats
+     - a linked stream in with a twiddle ``dst`` counts its beats as a
+       twiddle load (``tests/cases/stream_in_linked_twiddle.patch``)
+   * - ``reset_lanes`` (``reset_core``)
+     - a core reset meets a lane-group element product at each of ten points
+       after it is taken, and an element product follows each reset
+     - the lane's first-result assertion looks back across the reset with
+       ``$past`` (``tests/cases/lane_check_past.patch``)
 
 Surviving mutants
 -----------------
 
-The sign-off command's mutant check passes with 29 of the 30 general mutants
-and 18 of the 20 control mutants caught. The draw follows each expression's
-text, so the change to the command queue drew a new set. The three survivors
-change logic that no bench run can reach, and are listed here as weaknesses.
+In the sign-off run of ``route_j`` the mutant check passes with all 30 general
+mutants and 17 of the 20 control mutants caught, one of each proved
+equivalent. The draw follows each expression's text, so a change to the RTL
+can draw a new set. The three survivors change logic that no bench run can
+reach, and are listed here as weaknesses.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no run reaches it
-   * - the test enable of ``u_gate_sin`` inverted (``vdsp_clkgate``)
-     - the stream-in clock then runs at idle, where every register on it
-       already holds the value that its next-state logic gives, so no
-       register and no port changes. The bench cannot
-       probe an internal clock, and the idle-power check would see only
-       about 0.01 mW. The sign-off command sets such a mutant aside when its
-       analysis finishes, and on this design it did not
    * - the chain link into the code generator loads its spare register on
        the inverted condition (``vdsp_tile``, ``gen_consumer[3]``)
      - the correlator takes an operand in every cycle of its command, and a
        pair's element counts must match, so its link never fills the spare
        register
+   * - the CORDIC writer keeps its active flag for a twiddle destination
+       (``vdsp_wxbar``, ``gen_writer[3].active_q``)
+     - the dispatcher rejects with code 2 every command that writes the
+       twiddle set unless it comes from stream in, so the CORDIC writer never
+       starts on one and the flag never differs. The sign-off command proved
+       this mutant equivalent on A0 in release 1.3, while on the patched RTL
+       its proof did not finish in time. It is not proved in ``route_j`` and
+       is counted as a survivor
    * - the reset of ``sum_valid_q`` in lane 1's multiplier removed
        (``vdsp_cmac``)
      - the register copies the product's valid bit, which is reset, so it is
        0 from the second reset cycle on, and every reset lasts at least four
        cycles
 
-Whether the sign-off command sets the test-enable mutant aside depends on
-whether its analysis finishes, so the general figure of every level is 29 or
-30 of 30 from run to run. In the release 1.3 build (``runs/release_1_3.rst``)
-it survived on A0, B1 and the compact and parity derivatives and was set
-aside on the grade. The figures below name the run that gave them.
+One general mutant inverts the test enable of ``u_gate_sin``
+(``vdsp_clkgate``). The stream-in clock then runs at idle, where every
+register on it already holds the value that its next-state logic gives, so no
+register and no port changes. The bench cannot probe an internal clock, and
+the idle-power check would see only about 0.01 mW. The sign-off command sets
+such a mutant aside when its analysis finishes, so the general figure of a
+level can be 29 or 30 of 30 from run to run. In the release 1.3 build
+(``runs/release_1_3.rst``) it survived on A0, B1 and the compact and parity
+derivatives and was set aside on the grade. It survived again in
+``parity_d``, while in ``route_j``, ``b1_j``, ``grade_d`` and ``compact_b`` it
+is not among the survivors. The figures below name the run that gave them.
 
 B1 stepping
 -----------
@@ -275,32 +320,17 @@ sign-off command's frozen check. That item names its changes by V1 cut,
 while every V1 cut that B1 adds lies inside an M1 pin of its own net and the
 merged M1 is unchanged (``runs/b1.rst``).
 
-On the B1 layout built from ``route_h`` every check passes: 16 chains of 632
-to 633 flops, no unknown control output, 6.3% SLVT, 57.6% utilization,
-idle power 8.3% at TT (12.8% at SS), 14 cycles of lane latency, 25 and 3
-gates, 2.55% of spares left with a group within 22.4 um, differences on V1
-to M7 only, and 314 new or moved V1 cuts on 78 nets, each inside a pin of its
-net.
+On the B1 layout built from ``route_j`` (``b1_j``) the checks give 16 chains
+of 633 to 634 flops, 9.6% SLVT, 57.7% utilization (the cells and macros of
+A0), idle power 8.9% at TT (14.5% at SS, shown only), 13 and 3 gates, 2.55%
+of spares left with a group within 22.4 um, differences on V1 to M7 only,
+and 361 new or moved V1 cuts on 57 nets, each inside a pin of its net
+(``runs/link_mend.rst``). The four-state reset finds no unknown control
+output and the lane latency is 14 cycles.
 
-In the sign-off run of ``b1``, on the patched RTL, the mutant check drew the
-same mutants as on A0. It caught all 30 general mutants and 17 of the 20
-control mutants, one of them proved equivalent, and set the test enable of
-``u_gate_sin`` aside. The
-link's spare register and the reset of ``sum_valid_q`` survive for the
-reasons above, and one more control mutant survives on B1 only:
-
-.. list-table::
-   :header-rows: 1
-
-   * - mutant
-     - why no run reaches it
-   * - the CORDIC writer keeps its active flag for a twiddle destination
-       (``vdsp_wxbar``, ``gen_writer[3].active_q``)
-     - the dispatcher rejects with code 2 every command that writes the
-       twiddle set unless it comes from stream in, so the CORDIC writer never
-       starts on one and the flag never differs. The sign-off command proves
-       this mutant equivalent on A0, but on the patched RTL its proof does
-       not finish in time and it is counted as a survivor
+In the sign-off run of ``b1_j``, on the patched RTL, the mutant check caught
+30 of the 30 general mutants and 17 of the 20 control mutants, as on A0, and
+the three survivors are those of A0 above.
 
 The mutant that loads CORDIC's skid register while it is full survived on
 the patched RTL at first, because under the B1 release the chain run's
@@ -321,17 +351,15 @@ the sources with the same arguments, and the spare check on the routed DEF.
 The scripts are those of A0, whose bad inputs they fail (``make
 own-checks-bad``). They were not run again on bad inputs of the grade.
 
-On ``grade_b`` every check passes: 16 chains of 632 to 633 flops, no unknown
-control output, 14.8% SLVT, 58.8% utilization, idle power 9.1% at TT (14.8%
-at SS), 14 cycles of lane latency, and 2.50% of spares with a group within
-22.4 um (``runs/grade_1g.rst``).
+On ``grade_d`` the checks give 16 chains of 633 to 634 flops, 7.8% SLVT,
+58.8% utilization, idle power 10.3% at TT (14.6% at SS), and 2.49% of spares
+with a group within 22.4 um, all within their limits, no unknown control
+output after reset and 14 cycles of lane latency (``runs/link_mend.rst``).
 
 The grade's sign-off runs the twelve bench runs at a 1 ns clock with
-``+stepping=b1``. Its mutant check catches 29 of the 30 general mutants and
-17 of the 20 control mutants, one of them proved equivalent. The survivors
-are those of A0 and B1 above: the test enable of ``u_gate_sin``, the link's
-spare register, the reset of ``sum_valid_q`` and the CORDIC writer's active
-flag for a twiddle destination.
+``+stepping=b1``. In the run of ``grade_d`` its mutant check caught 30 of the
+30 general mutants and 17 of the 20 control mutants, one of each proved
+equivalent. The survivors are the three of A0 above.
 
 Compact derivative
 ------------------
@@ -395,18 +423,22 @@ only if both corners meet setup and hold, and ``--beyond`` times it 1 ps
 outside the end that it names, which ``make compact-pair-bad`` expects to
 fail.
 
-On ``compact_a`` every check passes: 16 chains of 633 to 634 flops, no
-unknown control output, 6.1% SLVT, 68.7% utilization, idle power 10.2% at TT
-(14.8% at SS), 14 cycles of lane latency, 2.65% of spares with a group within
-21.8 um, the pin plan, and the abutted pair from 177.7 ps early to 116.3 ps
-late (``runs/compact.rst``). Each of the three new checks failed on its bad
-input (``make compact-check-bad``, ``make compact-pair-bad``).
+On ``compact_b`` the checks give 16 chains of 634 to 635 flops, 5.0% SLVT,
+69.1% utilization, idle power 13.1% at TT, 2.62% of spares with a group
+within 21.8 um, and the abutted pair from 176.7 ps early to 119.9 ps late
+(``runs/link_mend.rst``). At the slow corner idle power reads 17.2%, which is
+over 15%. It is shown only, because the specification judges the idle limit
+at the typical corner. The root clock tree of ``compact_b`` has 271 cells
+and draws 1.19 mW at idle at TT, 10.0 points of the TT figure. The four-state
+reset finds no unknown control output, the lane latency is 14 cycles and the
+pin plan passes. In ``compact_a`` each of the three new checks failed on its
+bad input (``make compact-check-bad``, ``make compact-pair-bad``,
+``runs/compact.rst``).
 
 The derivative's sign-off runs the twelve bench runs at 1.176 ns with
-``+stepping=b1``. In the run of ``compact_a`` its mutant check caught 30 of
-the 30 general mutants and 17 of the 20 control mutants, one of them proved equivalent. The survivors
-are those of B1 above: the link's spare register, the CORDIC writer's active
-flag for a twiddle destination, and the reset of ``sum_valid_q``.
+``+stepping=b1``. In the run of ``compact_b`` its mutant check caught 30 of
+the 30 general mutants and 17 of the 20 control mutants, one of each proved
+equivalent. The survivors are the three of A0 above.
 
 Parity derivative
 -----------------
@@ -427,23 +459,23 @@ except the floorplan check at the level's settings, which fails on A0's
 placement because its macros are the 256x32 SRAM (``make parity-check-bad``,
 in CI).
 
-On ``parity_b`` every check passes: 16 chains of 658 to 659 flops, no unknown
-control output, 8.6% SLVT, 60.9% utilization, idle power 9.7% at TT (14.6% at
-SS), 14 cycles of lane latency, 2.46% of spares with a group within 22.2 um,
-and the SRAM inputs at +177.3 ps of setup at the slow corner and +58.1 ps of
-hold at the fast one (``runs/parity.rst``).
+On ``parity_d`` the checks give 16 chains of 659 to 660 flops, 6.4% SLVT,
+60.8% utilization, idle power 9.2% at TT (13.5% at SS), 2.47% of spares with
+a group within 22.2 um, and the SRAM inputs at +178.2 ps of setup at the slow
+corner and +56.3 ps of hold at the fast one, no unknown control output after
+reset and 14 cycles of lane latency (``runs/link_mend.rst``).
 
 The derivative's sign-off runs the twelve bench runs with ``+stepping=b1
 +parity``, which add 24 parity cases to the regs, errors, chain, reset_core
-and reset_lite runs. In the run of ``parity_b`` its mutant check caught 30 of
-the 30 general mutants and 18 of the 20 control mutants, one of them proved equivalent and one set
-aside by the command's rule because it changes only the SRAMs' idle pins (the
-CORDIC writer's active flag for a twiddle destination, a survivor on B1). The
-two survivors are those of B1 above: the link's spare register and the reset
-of ``sum_valid_q``. Coverage is 99.5% of lines and 99.4% of branches, and no
-parity line is uncovered. An earlier run, on the patch before its constant
-registers were removed, left two survivors in the lowest-bank selection
-of ``vdsp_parity``, which need mismatches from two units in one cycle. The
-cases ``two_units_lanes_addsub`` and ``two_units_fft_stream_out``, which move
-the second unit's command one cycle a run across the first one's mismatch,
-were written for them and catch both.
+and reset_lite runs. In the run of ``parity_d`` its mutant check caught 29 of
+the 30 general mutants and 17 of the 20 control mutants, one of them proved
+equivalent. The general survivor is the inverted test enable of
+``u_gate_sin`` above, and the control survivors are the three of A0.
+Coverage is 99.5% of lines and 99.4% of branches. In ``parity_b`` the
+command's rule set aside the CORDIC writer's active flag, because it changes
+only the SRAMs' idle pins, and no parity line was uncovered. An earlier run,
+on the patch before its constant registers were removed, left two survivors
+in the lowest-bank selection of ``vdsp_parity``, which need mismatches from
+two units in one cycle. The cases ``two_units_lanes_addsub`` and
+``two_units_fft_stream_out``, which move the second unit's command one cycle a
+run across the first one's mismatch, were written for them and catch both.

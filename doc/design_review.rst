@@ -122,8 +122,8 @@ here.
      - Sign-off's power sources are the bump sites, pads on the M9 straps at
        50 um pitch for each rail, VDD and VSS staggered, and the mesh is sized
        against 3% from them.
-     - sign-off's ``ir`` check in the whole run of ``route_h``, with the bump
-       sites as sources (1.06% on VDD, 1.08% on VSS)
+     - sign-off's ``ir`` check in the whole run of ``route_j``, with the bump
+       sites as sources (1.07% on VDD, 1.00% on VSS)
      - met
    * - DR-10
      - Registered at the port, ``lite_phase`` moved ``lite_clk`` one cycle off
@@ -134,7 +134,7 @@ here.
        high at core edge k+1, it makes ``lite_clk`` rise on edge k+2).
      - check in each of the twelve bench runs that the AXI4-Lite outputs
        change only after the expected ``lite_clk`` edges, and the port
-       budgets in the whole sign-off run of ``route_h``
+       budgets in the whole sign-off run of ``route_j``
      - met
    * - DR-11
      - A 35 um grid of spare groups loses its nodes to the macros. The far end
@@ -305,7 +305,7 @@ run, gave the findings below. Each was worked on the layout and recorded in
      - serious
      - The idle-power check breaks the figure down by branch and unit. The
        command queue no longer reloads empty slots, and the spare flops run
-       behind the crossbar gate: 8.3% at TT.
+       behind the crossbar gate: 8.3% at TT in ``route_h``.
      - ``make check-power`` with ``idle_breakdown.csv``
      - met
    * - DR-21
@@ -328,21 +328,23 @@ run, gave the findings below. Each was worked on the layout and recorded in
        final.
      - serious
      - The changes are mapped onto the routed A0 database, checked for M1,
-       timed and proved equivalent to the patched RTL: 25 and 3 spare gates.
+       timed and proved equivalent to the patched RTL: 13 and 3 spare gates
+       on ``route_j`` (run ``b1_j``).
      - ``make b1-eco b1-equiv``, ``make b1-bench``
      - met
 
 Every fix is in the design, and each test or run named above passes. The
 bench runs are the twelve of the top-level testbench, and the own checks are
-run by ``make own-checks``. The whole sign-off run of ``route_h`` gave
-SIGNOFF PASS, and every own check passed.
+run by ``make own-checks``. The whole sign-off run of ``route_j`` gave
+SIGNOFF PASS, and the own checks give the figures in the Own checks document,
+section Results.
 
 The root gates of DR-6, together with the crossbar gate added later, stop the
 units, the crossbars, the SRAM clocks and the spare flops at idle. The idle
-standard-cell power of ``route_h`` is 8.3% of the workload's at the typical
+standard-cell power of ``route_j`` is 8.9% of the workload's at the typical
 corner against 15% (the ``idle_power`` check). It read 18.0% in ``route_d``,
-while the SRAM clock pins still hung on the ungated tree, and 14.3% in
-``route_g``.
+while the SRAM clock pins still hung on the ungated tree, 14.3% in
+``route_g`` and 8.3% in ``route_h``.
 
 Review of release 1.0
 ---------------------
@@ -366,9 +368,9 @@ finding.
        No run showed that mechanism.
      - minor
      - The row and the documents give what was seen. Compared by place, the
-       V1 cuts of 76 nets differ, the count of the item. Each of the 314 V1
-       cuts that B1 adds on 78 nets has its M1 enclosure inside an M1 pin of
-       a cell on its own net, and the merged M1 equals A0's.
+       V1 cuts of 76 nets differ in ``b1``, the count of the item. Each of
+       the 314 V1 cuts that B1 adds on 78 nets has its M1 enclosure inside
+       an M1 pin of a cell on its own net, and the merged M1 equals A0's.
      - ``make b1-via-landings``, which fails on the B1 DEF with one cut
        moved 1 um off its pin (``make b1-compare-bad``), and ``make
        b1-layers``
@@ -426,7 +428,7 @@ grade limits before the grade's limits were locked, and corrected as below.
        and command budgets scale to 451 and 400 ps, since the neighbour
        tiles and the sequencer run at the grade's clock.
      - the grade's ``slack`` check, where the AXI4-Lite input paths keep
-       +198.1 ps of setup at the slow corner
+       +229 ps of setup at the slow corner in ``grade_d``
      - met
    * - GR-4
      - The worst SRAM-input setup is +183 ps at the slow corner in A0, about
@@ -534,11 +536,11 @@ area before its limits were locked, and corrected as below.
        each side keeps its part within 530 ps, and the input minimum is
        -30 ps. The joined path then meets setup with the receiving clock up
        to 81 ps early and hold up to 38 ps late.
-     - the derivative's ``slack`` check (+53.5 ps setup at the slow corner,
-       on ``s_axis_tvalid`` into the stream-in unit; +9.3 ps hold at the fast
-       one), and ``make compact-pair``, which times two abutted tiles flat from
-       the hand-off views: they meet setup and hold with tile k+1 from
-       177.7 ps early to 116.3 ps late, and fail 1 ps beyond either end
+     - the derivative's ``slack`` check (+74.7 ps setup at the slow corner
+       and +8.9 ps hold at the fast one in ``compact_b``), and ``make
+       compact-pair``, which times two abutted tiles flat from the hand-off
+       views: they meet setup and hold with tile k+1 from 176.7 ps early to
+       119.9 ps late, and fail 1 ps beyond either end
      - met; see the note below
    * - CR-3
      - The 2 um halos take about 2,100 um² of rows, so A0's routed cells
@@ -566,11 +568,11 @@ The ready path of CR-2 runs the other way, from tile k+1's
 ``s_axis_tready`` into tile k's ``m_axis_tready``. For that path tile k+1
 is the sending tile, so by the budgets alone it meets hold only up to 38 ps
 with tile k+1 early, and the range that the budgets guarantee in both
-directions is 38 ps either way. The delivered layout's ready path has
-177.7 ps of hold at the fast corner, so the pair meets the whole range of
-81 ps early to 38 ps late, but that rests on this layout's paths, not on the
-limits. A new layout of the derivative must be timed as a pair again, as
-``make signoff`` does.
+directions is 38 ps either way. Timed as a pair, the delivered layout
+(``compact_b``) meets setup and hold with tile k+1 from 176.7 ps early to
+119.9 ps late, so it meets the whole range of 81 ps early to 38 ps late, but
+that rests on this layout's paths, not on the limits. A new layout of the
+derivative must be timed as a pair again, as ``make signoff`` does.
 
 Review of release 1.2
 ---------------------
@@ -636,7 +638,8 @@ and pins) was read before its limits were locked, and corrected as below.
        (bit 30) or the Q parity (bit 31).
      - the cases ``data_q`` (add/subtract B in a data bank) and
        ``twiddle_q`` (lane 1 in TW2), with ``data_i`` and ``twiddle_i``;
-       mutants 29 of 30 and 17 of 20, with no survivor in the parity logic
+       mutants 29 of 30 and 17 of 20 in ``parity_d``, with no survivor in the
+       parity logic
      - met
    * - PR-3
      - With ``ERROR[9]`` set and ``PARITY_ADDR`` holding one mismatch, a clear

@@ -73,10 +73,10 @@ the Specification, section Timing plan. A budget counts from the mean
 clock arrival at the tile's registers and assumes a ``BUFx4_ASAP7_75t_R``
 driver on each input and 5 fF on each output. Each port is registered inside
 the tile behind a port buffer, and the port registers must lie within 5% of
-the period (58.8 ps) of the mean arrival. In ``route_h`` the ``clk`` port
-registers lie within 11.2 ps at the slow corner, 6.8 ps at the typical and
-4.8 ps at the fast one, and the ``lite_clk`` port registers within 6.3 ps.
-The mean register arrival at the slow corner is 254 ps.
+the period (58.8 ps) of the mean arrival. In ``route_j`` the ``clk`` port
+registers lie within 12.2 ps at the slow corner, 9.3 ps at the typical and
+6.8 ps at the fast one, and the ``lite_clk`` port registers within 6.9 ps.
+The mean register arrival at the slow corner is 274 ps.
 The Liberty views give the clock insertion delay, so the SoC's tree can
 balance the tile against its neighbours and the sequencer.
 
@@ -107,15 +107,18 @@ The stream pins lie within the height of the logic band, away from the macro
 rows. Signals inside the tile use M2 to M7, and the SoC routes no signal over
 the tile. M8 and M9 carry the tile's power mesh.
 
-Within each edge, the pins of A0, B1 and the 1 GHz grade are in the pin
-placer's order, not in a planned one. The stream bits are in no order, the
-stream-in pins lie 64 to 87 um above the die's south edge and the stream-out
-pins 47 to 58 um, ``s_axis_tlast`` sits 15 um from its bus, and the AXI4-Lite
-address bits spread over 100 um among the command bits. Two tiles of these
-layouts therefore cannot abut on their stream edges: the SoC needs a routing
-channel between neighbours to join each ``m_axis_`` pin to its partner. The
-compact derivative (section Compact derivative below) is the layout whose
-pins are planned for abutment.
+Within each edge, the pins of A0, B1, the 1 GHz grade and the parity
+derivative are in the order that the pin placer gave A0's first release, not
+in a planned one. Every later layout of A0 puts each pin back on that layer
+and box (``flow/pins_a0.tcl``), so the pins of the LEF have not moved since
+release 1.0. The stream bits are in no order, the stream-in pins lie 64 to
+87 um above the die's south edge and the stream-out pins 47 to 58 um,
+``s_axis_tlast`` sits 15 um from its bus, and the AXI4-Lite address bits
+spread over 100 um among the command bits. Two tiles of these layouts cannot
+abut on their stream edges: the SoC needs a routing channel between
+neighbours to join each ``m_axis_`` pin to its partner. The compact
+derivative (section Compact derivative below) is the layout whose pins are
+planned for abutment.
 
 Power
 -----
@@ -130,40 +133,40 @@ the tile's static drop is signed off from those sites.
 
 The tile's limit is 3% of the supply, counted from the bumps, with each SRAM at
 3 mW. The drop in the package and bumps comes on top and must be budgeted at
-the SoC level. The tile's own worst drop in ``route_h`` is 1.06% (7.41 mV) on
-VDD and 1.08% (7.58 mV) on VSS.
+the SoC level. The tile's own worst drop in ``route_j`` is 1.07% (7.48 mV) on
+VDD and 1.00% (7.02 mV) on VSS.
 
 .. list-table::
    :header-rows: 1
 
-   * - power at the typical corner, ``route_h``
+   * - power at the typical corner, ``route_j``
      - value
    * - whole tile under the sustained workload
-     - 119.2 mW
+     - 119.3 mW
    * - of which the SRAMs (estimate, typical-only model)
      - 108.1 mW
    * - standard cells idle, against the workload
-     - 8.3% (15% required)
+     - 8.9% (15% required)
 
 With its clocks running and its queue empty, the tile's standard-cell power
 must not exceed 15% of its figure under that workload, as the modem's idle
-budget assumes. The delivered tile meets this at 8.3% (12.8% at the slow
-corner). With the queue empty, the crossbar gate also stops the SRAM clocks
-and the spare flops, so an idle tile clocks only the trunk of its tree, the
-leaf gates of its queue, dispatcher and event queue, and its register
-block.
+budget assumes. The delivered tile meets this at 8.9% (14.5% at the slow
+corner, shown only). With the queue empty, the crossbar gate also stops the
+SRAM clocks and the spare flops, so an idle tile clocks only the trunk of its
+tree, the leaf gates of its queue, dispatcher and event queue, and its
+register block.
 
 Scan
 ----
 
 The tile has sixteen scan chains between ``scan_in[15:0]`` and
 ``scan_out[15:0]``, shifted at 100 MHz with ``scan_en`` at 1. Their budgets are
-4 ns of the 10 ns period on all ports. Each chain holds 632 or 633 flops. The
+4 ns of the 10 ns period on all ports. Each chain holds 633 or 634 flops. The
 scan flops have only an inverted output, so a chain can invert its data, and
 the test patterns must be made from the delivered netlist. ``scan_en`` must be
 0 in function. It is also the test enable of every clock gate, so in shift
 every gate passes the clock. The hold margin in shift at the fast corner is
-+9.1 ps in ``route_h``.
++9.3 ps in ``route_j``.
 
 Hand-off views
 --------------
@@ -220,18 +223,18 @@ once firmware has validated its release rule.
      - reserved, reads 0
      - sticky saturation flag of the lanes and add/subtract, write 1 to clear
    * - layout
-     - ``route_h``
-     - ``route_h`` with 28 spare gates rewired, the same cells in the same
-       places, and only V1 to M7 changed
+     - ``route_j``
+     - ``route_j`` with 16 spare gates rewired (``b1_j``), the same cells in
+       the same places, and only V1 to M7 changed
    * - outline, pins and LEF
      - as specified
      - as A0
    * - worst slack, setup at SS and hold at FF
-     - +88.3 ps, +9.1 ps
-     - +88.3 ps, +9.1 ps
+     - +81.1 ps, +9.3 ps
+     - +81.1 ps, +9.3 ps
    * - clock insertion at SS, port registers
-     - 254 ps, within 11.2 ps
-     - 254 ps, within 11.4 ps
+     - 274 ps, within 12.2 ps
+     - the clock-tree cells of A0, port registers within 12.1 ps
    * - sign-off at the same limits
      - SIGNOFF PASS
      - every check but one frozen item, a fault of the sign-off command
@@ -285,20 +288,20 @@ its sign-off configuration is ``signoff/vdsp_tile_1g.toml``.
      - as specified
      - as A0
    * - mean register clock arrival at SS, port registers
-     - 254 ps, within 11.2 ps
-     - 253 ps, within 8.9 ps
+     - 274 ps, within 12.2 ps (B1 12.1 ps)
+     - 268 ps, within 7.5 ps
    * - workload power at TT, whole tile
-     - 119.2 mW (SRAMs 108.1 mW, estimate)
-     - 140.4 mW (SRAMs 126.7 mW, estimate)
+     - 119.3 mW (SRAMs 108.1 mW, estimate)
+     - 140.4 mW (SRAMs 126.6 mW, estimate)
    * - idle standard-cell power against the workload, TT
-     - 8.3%
-     - 9.1%
+     - 8.9%
+     - 10.3%
    * - static IR drop, worst rail
-     - 1.08%, with each SRAM at 3 mW
+     - 1.07%, with each SRAM at 3 mW
      - 1.25%, with each SRAM at 3.53 mW
    * - hold margin in shift at FF
-     - +9.1 ps
-     - +9.9 ps
+     - +9.3 ps
+     - +7.6 ps
 
 The AXI4-Lite fabric clock becomes 500 MHz with the grade, because it stays
 the core clock divided by two. The fabric keeps its 1,290 ps of the period,
@@ -348,17 +351,17 @@ the A0 ports, by name and direction.
      - A0 or B1 release rule
      - B1
    * - mean register clock arrival at SS, port registers
-     - 254 ps, within 11.2 ps
-     - 282 ps, within 10.9 ps
+     - 274 ps, within 12.2 ps (B1 12.1 ps)
+     - 264 ps, within 7.9 ps
    * - workload power at TT, whole tile
-     - 119.2 mW (SRAMs 108.1 mW, estimate)
-     - 119.3 mW (SRAMs 108.0 mW, estimate)
+     - 119.3 mW (SRAMs 108.1 mW, estimate)
+     - 119.9 mW (SRAMs 108.0 mW, estimate)
    * - static IR drop, worst rail
-     - 1.08%, with each SRAM at 3 mW
-     - 1.67%, with each SRAM at 3 mW
+     - 1.07%, with each SRAM at 3 mW
+     - 1.66%, with each SRAM at 3 mW
    * - hold margin in shift at FF
-     - +9.1 ps
      - +9.3 ps
+     - at least +8.9 ps, the worst hold of either mode
 
 Tiles of the derivative placed side by side at a pitch of their die width
 join tile k's ``m_axis_`` pins to tile k+1's ``s_axis_`` pins with no wire,
@@ -367,7 +370,7 @@ south pins of every tile then lie on the top level's M7 tracks. The SoC's
 clock tree must keep each tile's clock within 81 ps early and 38 ps late of
 its west neighbour's, measured at the mean register arrival, which the
 Liberty views give. Two abutted tiles timed flat from these views meet setup
-and hold over a wider range, tile k+1 from 177.7 ps early to 116.3 ps late
+and hold over a wider range, tile k+1 from 176.7 ps early to 119.9 ps late
 (``make compact-pair``). A tile at either end of the row has an open stream
 edge, whose ports take the budgets above from whatever the SoC joins to them.
 
@@ -410,17 +413,17 @@ those of A0.
      - bits 13:12 are 0
      - bit 13 marks a parity mismatch in a word that the command read
    * - mean register clock arrival at SS, port registers
-     - 254 ps, within 11.2 ps
-     - 275 ps, within 9.6 ps
+     - 274 ps, within 12.2 ps (B1 12.1 ps)
+     - 262 ps, within 7.5 ps
    * - workload power at TT, whole tile
-     - 119.2 mW (SRAMs 108.1 mW, estimate)
-     - 120.4 mW (SRAMs 108.1 mW, estimate)
+     - 119.3 mW (SRAMs 108.1 mW, estimate)
+     - 120.2 mW (SRAMs 108.1 mW, estimate)
    * - static IR drop, worst rail
-     - 1.08%, with each SRAM at 3 mW
-     - 1.10%, with each SRAM at 3 mW
+     - 1.07%, with each SRAM at 3 mW
+     - 1.12%, with each SRAM at 3 mW
    * - hold margin in shift at FF
-     - +9.1 ps
-     - +8.3 ps
+     - +9.3 ps
+     - +9.2 ps
 
 Firmware identifies the level by ``CONFIG`` bit 24. After power-up it must
 write every word of a bank before reading it, since an unwritten word holds

@@ -96,7 +96,7 @@ document, section Clocks, gives the edge on which it rises. Registering
 ``lite_phase`` costs a cycle, which the SoC recovers by driving it one cycle
 ahead. The gate's enable then has a full period less the insertion delay of
 the tree, since the root gate sees the clock ahead of the registers, whose
-mean arrival at the slow corner is 254 ps in ``route_h``. Unregistered, it
+mean arrival at the slow corner is 274 ps in ``route_j``. Unregistered, it
 would have about 340 ps after its 470 ps budget.
 
 Both clocks leave one tree root, so the crossings between them are synchronous
@@ -276,10 +276,11 @@ Units
      - 1,500
      - 655
 
-The estimates add to 46,500 cells at two lanes. For ``route_h`` synthesis
-gave 51,477, of which about 2,100 are port registers and chain links in the
-top level. Taps, hold buffers, port buffers, the clock tree, repair and spare
-cells bring its routed layout to 58,640 placed cells.
+The estimates add to 46,500 cells at two lanes. For ``route_j`` synthesis
+gave 51,354 cells. In ``route_h`` about 2,100 of the synthesized cells were
+port registers and chain links in the top level. Taps, hold buffers, port
+buffers, the clock tree, repair and spare cells bring the routed layout of
+``route_j`` to 58,826 placed cells.
 
 A command names one unit. Code 0 is the lane group, which runs one transform
 stage (or one element or dot product) on all lanes in lockstep, from one
@@ -379,7 +380,7 @@ cycles, which leaves about 10 cycles of the 2,660-cycle limit. Every cycle of
 lane latency costs 5 cycles over five stages, so the lane's remaining spare
 cycle must not be spent either. The bench run ``test=workload`` measures the
 figure (``FIGURE fft1024_cycles``). It read 2,646 cycles in the sign-off run
-of ``route_h``.
+of ``route_j``.
 
 Dispatcher
 ----------
@@ -469,7 +470,10 @@ add/subtract and the code generator between them. The queue, dispatcher,
 event queue and register block sit in the north centre of the band, under the
 north pins. The band alone cannot hold the routed cells at the planned
 density, so the units spread into the channels, and the local density is held
-to about 60%. The routed layout of ``route_h`` has a utilization of 58.1% of
+to about 60%. The unit places above are the plan's, and the placer is not
+held to unit regions. In ``route_j`` the command queue, dispatcher and event
+queue sit at the west end of the band beside DB8 and DB0, and CORDIC at the
+east end. The routed layout of ``route_j`` has a utilization of 58.1% of
 the core, cells and macros together.
 
 The crossbars are split between bank side and port side. Each bank's read data
@@ -507,7 +511,10 @@ the band.
 
 The north and south pins run over the macro rows on M5 and M7. The stream
 pins lie within the height of the logic band, less the 2 um clearance of the
-macros, 67 pins in 48 um on two layers.
+macros, 67 pins in 48 um on two layers. The pin placer placed them for the
+first release. Every later layout puts each pin back on its layer and box
+from ``flow/pins_a0.tcl``, which ``scripts/pins_from_def.py`` wrote from that
+floorplan, so the tile's pins do not move when its netlist changes.
 
 Clock tree and scan
 -------------------
@@ -540,34 +547,34 @@ idle.
 The macros are clocked ahead of the bank-side registers to cover the 50 ps
 hold of a macro input plus the 8 ps uncertainty, while their inputs have
 about 200 ps of setup slack to give. With the spine one buffer stage ahead of
-the crossbar registers, the macro clocks arrive 49 to 68 ps before the
-register mean at the slow corner and 24 to 42 ps before it at the fast
-corner. The worst hold slack on a macro input is then +38 ps at the fast
-corner, no hold buffer serves a macro input, and the worst setup slack on one
-is +183 ps at the slow corner. Most hold buffers serve the input-port
-registers of the command queue, stream in and the AXI4-Lite registers, whose
-inputs may change at the mean clock arrival, and the scan inputs of the
-shift paths.
+the crossbar registers, the macro clocks of ``route_j`` arrive 62 to 74 ps
+before the register mean at the slow corner and 31 to 43 ps before it at the
+fast corner (``make clock-report``). The worst hold slack on a macro input is
+then +41 ps at the fast corner, no hold buffer serves a macro input, and the
+worst setup slack on one is +202 ps at the slow corner (``make
+macro-timing``). Most hold buffers serve the input-port registers of the
+command queue, stream in and the AXI4-Lite registers, whose inputs may change
+at the mean clock arrival, and the scan inputs of the shift paths.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure, ``route_h``
+   * - figure, ``route_j``
      - value
    * - mean register arrival at the slow corner, ``clk``
-     - 260 ps
+     - 274 ps
    * - register skew
-     - 21.6 ps
+     - 21.3 ps
    * - worst clock slew, typical corner
-     - 31.0 ps
+     - 27.9 ps
    * - port registers against the mean arrival
-     - 9.4 ps
+     - 12.2 ps
    * - SRAM clocks ahead of the register mean
-     - 49 to 68 ps (SS), 24 to 42 ps (FF)
+     - 62 to 74 ps (SS), 31 to 43 ps (FF)
    * - worst hold slack on a macro input, fast corner
-     - +38 ps
+     - +41 ps
    * - hold buffers
-     - 888, none on a macro input
+     - 745, none on a macro input
 
 Port registers are held within 30 ps of the mean clock arrival, since the
 port budgets count from it. The sign-off bound is 5% of the period (58.8 ps).
@@ -581,11 +588,11 @@ Scan uses mux-D flops (SDFH) in sixteen chains, stitched by location after a
 first placement. No chain may be more than 10% longer than the shortest. The
 SDFH flop has only an inverted output, so data can be inverted along a chain.
 Spare flops are clocked behind the crossbar gate and sit on the chains. The
-built chains hold 632 to 633 flops each. The flow inserts no lockup latches,
-and hold repair covers the shift paths (``shift`` hold +9.1 ps at the fast
-corner in ``route_h``). ``scan_en`` gets a buffer tree, which the route stage repairs
-for slew with the enable left free, because the functional constraints hold
-it constant.
+built chains hold 633 to 634 flops each. The flow inserts no lockup latches,
+and hold repair covers the shift paths (``shift`` hold +9.3 ps at the fast
+corner in ``route_j``). ``scan_en`` gets a buffer tree, which the route stage
+repairs for slew with the enable left free, because the functional constraints
+hold it constant.
 
 Timing plan
 -----------
@@ -629,8 +636,8 @@ A path between registers has 1,141 ps after the setup uncertainty, and about
 1,080 ps for logic and wire once the derate and setup are taken. The macro
 read takes 218 ps in the typical view and 240 ps with the derate (an
 estimate), and it ends at the bank-side register beside the macro. With the
-macro clock at least 49 ps early in ``route_h``, about 900 ps remain for that
-short wire.
+macro clock at least 62 ps early, as in ``route_j``, about 900 ps remain for
+that short wire.
 
 LVT is the base threshold voltage and RVT may be used where timing allows.
 SLVT is used only by timing repair and stays under 25% of cells. The first
@@ -639,32 +646,32 @@ of the period (59 ps) before the RTL is frozen. It did, at -9.8 ps in
 ``place_a`` and +39.0 ps in ``place_b``. Each timing exception carries a
 written reason, and none is a blanket false path.
 
-The sign-off run of ``route_h`` passed with the extracted parasitics, with no
+The sign-off run of ``route_j`` passed with the extracted parasitics, with no
 negative slack in either mode.
 
 .. list-table::
    :header-rows: 1
 
-   * - worst slack, ``route_h``
+   * - worst slack, ``route_j``
      - mode
      - corner
      - slack
    * - setup
      - ``func``
      - slow
-     - +88.3 ps
+     - +81.1 ps
    * - hold
      - ``func``
      - slow
-     - +18.8 ps
+     - +22.9 ps
    * - hold
      - ``func``
      - typical
-     - +13.3 ps
+     - +14.9 ps
    * - hold
      - ``func``
      - fast
-     - +9.1 ps
+     - +9.3 ps
    * - setup
      - ``shift``
      - slow
@@ -672,9 +679,9 @@ negative slack in either mode.
    * - hold
      - ``shift``
      - fast
-     - +9.1 ps
+     - +9.3 ps
 
-SLVT cells are 6.3% of the cells in the routed layout of ``route_h``.
+SLVT cells are 9.6% of the cells in the routed layout of ``route_j``.
 
 Power
 -----
@@ -691,26 +698,27 @@ and the ``idle_power`` check compares them (Own checks document). The root
 gates sit near the tree root so that the ungated trunk stays short. Leakage
 grows quickly with SLVT, which is one more reason to hold it to repair.
 
-In ``route_h`` idle power reads 8.3% of the workload's at the typical
-corner, within the limit, and 12.8% at the slow corner, which is shown only.
-The ungated root tree is 5.2 points of it. The first routed layout read
-26.1%, and ``route_d`` read 18.0% with the crossbar gate, because the SRAM
-clock pins and their buffers still hung on the ungated tree. Clocking the
-macros from ``xbar_clk`` brought the figure to 14.6% in ``route_e``, and the
-check's breakdown of ``route_g`` then found the command queue reloading its
-empty slots and the spare flops running on the trunk (``runs/route_h.rst``).
+In ``route_j`` idle power reads 8.9% of the workload's at the typical
+corner, within the limit, and 14.5% at the slow corner, which is shown only.
+The ungated root tree is 5.4 points of the typical figure (0.616 mW). The
+first routed layout read 26.1%, and ``route_d`` read 18.0% with the crossbar
+gate, because the SRAM clock pins and their buffers still hung on the ungated
+tree. Clocking the macros from ``xbar_clk`` brought the figure to 14.6% in
+``route_e``, and the check's breakdown of ``route_g`` then found the command
+queue reloading its empty slots and the spare flops running on the trunk
+(``runs/route_h.rst``).
 
 .. list-table::
    :header-rows: 1
 
-   * - power at the typical corner, ``route_h``
+   * - power at the typical corner, ``route_j``
      - value
    * - whole tile under the workload
-     - 119.2 mW
+     - 119.3 mW
    * - SRAMs under the workload (estimate, typical-only model)
      - 108.1 mW
    * - standard cells idle, against the workload
-     - 8.3% (15% allowed)
+     - 8.9% (15% allowed)
 
 The power mesh is on M8 and M9 over the M1 and M2 rails. M8 runs parallel
 to the rails and crosses none of them, so thin M5 straps cross the rails and
@@ -753,8 +761,8 @@ lateral drop in M8 and M9, which is most of the budget at this density.
 
 The twenty macros at 3 mW each draw 60 mW, 2.4 W/mm² over the core. The 3%
 limit is 21 mV at 0.7 V, and the mesh is sized against it from the bump
-sites. In ``route_h`` the worst static drop is 1.06% (7.41 mV) on VDD at
-``gen_db[0]``, and 1.08% (7.58 mV) on VSS at ``gen_db[7]``.
+sites. In ``route_j`` the worst static drop is 1.07% (7.48 mV) on VDD and
+1.00% (7.02 mV) on VSS.
 
 Spare cells
 -----------
@@ -774,7 +782,8 @@ channels and twelve in the band, each of seven sets of cells.
 The spare cells are sized at 2.5% of the cell area so that the later clock
 tree and hold buffers leave more than 2%. In ``place_b`` they take 2.62%, and
 no point of the logic area is more than 22.3 um from a group
-(``scripts/check_spares.py``).
+(``scripts/check_spares.py``). In the routed layout of ``route_j`` they take
+2.58%, with a group within 22.4 um of every point.
 
 The groups hold a mix of gates and flops, so that a B1 change of up to 30
 gates can be drawn from the groups nearest its logic. The spare flops are on
@@ -832,15 +841,23 @@ limits file and freezes placement, base layers, outline, pins, ports and M1
 against the routed A0 design, with no cell added, removed or moved as its
 goals.
 
-Both changes were mapped onto the spares of the final A0 database before its
-release (run ``b1_ready``). The source release takes 25 spare gates, 17 of
-them delays on the scan inputs of the flops that move to the source-only
-clock gates, and the sticky flag takes 3. No spare flop is needed, no touched
-net has a wire on M1, the changed netlist is equivalent to the patched RTL,
-and the changed paths keep at least 147.8 ps of setup at the slow corner and
-14.7 ps of hold at the fast corner at the placement estimate. On the routed
-and extracted B1 layout (run ``b1``) they keep 78.6 ps of setup and 17.6 ps
-of hold.
+Both changes were first mapped onto the spares of the A0 database
+``route_h`` before its release (run ``b1_ready``). There the source release
+took 25 spare gates, 17 of them delays on the scan inputs of the flops that
+move to the source-only clock gates, and the sticky flag took 3. No spare flop
+was needed, no touched net had a wire on M1, the changed netlist was
+equivalent to the patched RTL, and the changed paths kept at least 147.8 ps of
+setup at the slow corner and 14.7 ps of hold at the fast corner at the
+placement estimate, and 78.6 ps of setup and 17.6 ps of hold on the routed
+and extracted B1 layout (run ``b1``).
+
+The delivered B1 (run ``b1_j``) is mapped in the same way onto ``route_j``.
+The source release takes 13 spare gates and the sticky flag 3. The plan
+(``eco/b1_plan.py``) follows clock buffers between a clock gate and its
+registers, and where its local truth-table check of the source registers does
+not decide, it proves them with the SMT solver z3 over their whole cones. The
+worst slack of the routed and extracted B1 layout is that of A0, +81.1 ps of
+setup at the slow corner and +9.3 ps of hold at the fast one.
 
 The B1 changes are tested on the patched RTL with the runs below, besides
 the twelve runs of the bench, which must pass unchanged.
@@ -986,7 +1003,7 @@ differ.
      - 530 ps outside, input minimum 0 ps
      - 611 ps outside, input minimum -30 ps
    * - pins
-     - by interface and edge, in the pin placer's order
+     - by interface and edge, as the pin placer gave A0's first release
      - by the pin plan below
    * - cells and macros over the core (utilization)
      - 50 to 70%
@@ -1039,11 +1056,12 @@ Cell density on the placeable rows
 
 The rows leave out the macros and a halo of 2 um around each, 14,329 um² of
 the 23,488 um² core. The synthesized cells with taps and spares take 8,670 um²
-of them (60.5%), and A0's routed cells without fill would take 63.6%. The
-placement density is set from that figure at 68%, which leaves each bin room
-for the port buffers, the clock tree and the hold buffers. The band of cells
-and macros over the core runs from 60%, the starting utilization of 62%
-rounded down, to 75%, at which the placeable rows would be 74% full.
+of them (60.5%), and the routed cells of ``route_h`` without fill would take
+63.6%. The placement density is set from that figure at 68%, which leaves
+each bin room for the port buffers, the clock tree and the hold buffers. The
+band of cells and macros over the core runs from 60%, the starting
+utilization of 62% rounded down, to 75%, at which the placeable rows would be
+74% full.
 
 Pin plan
 ~~~~~~~~
@@ -1077,13 +1095,13 @@ their edge in this order, on the tracks of their layer.
        centred on the edge
      - M7, every eleventh track
 
-The north groups follow the units that they serve in the A0 layout, from the
-register block in the west through the lite clock gate, the clock root and
-the event queue to the command queue in the east; ``clk`` then lies near the
-middle of the edge. The north and south pins are on M7, which carries no
-supply strap, so no pin lies beside the SRAMs' M5 straps. Because every tile's
-M4 tracks start from the same origin, tile k's ``m_axis_`` pins meet tile
-k+1's ``s_axis_`` pins by abutment.
+The north groups follow the units that they serve as ``route_h`` placed
+them, from the register block in the west through the lite clock gate, the
+clock root and the event queue to the command queue in the east. ``clk`` then
+lies near the middle of the edge. The north and south pins are on M7, which
+carries no supply strap, so no pin lies beside the SRAMs' M5 straps. Because
+every tile's M4 tracks start from the same origin, tile k's ``m_axis_`` pins
+meet tile k+1's ``s_axis_`` pins by abutment.
 
 Timing at the abutted edges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1119,21 +1137,21 @@ within 81 ps early and 38 ps late of its west neighbour's.
 ``m_axis_tready``, so for that path tile k+1 is the sending tile. By the
 budgets alone that path meets hold only up to 38 ps with tile k+1 early, not
 81. The delivered layout covers the whole range by its own paths: two tiles of
-``compact_a`` abutted and timed flat from the hand-off views (``make
+``compact_b`` abutted and timed flat from the hand-off views (``make
 compact-pair``) meet setup and hold at the slow and fast corners with tile
-k+1 from 177.7 ps early, where the ready path's hold at the fast corner binds,
-to 116.3 ps late, where the stream's hold at the fast corner binds. The range
-rests on the measured paths of this layout, so a new layout of the derivative
-must be timed as a pair again.
+k+1 from 176.7 ps early, where the ready path's hold at the fast corner binds,
+to 119.9 ps late, where the hold into tile k+1 at the fast corner binds. The
+range rests on the measured paths of this layout, so a new layout of the
+derivative must be timed as a pair again.
 
 Clock tree, power and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clock tree keeps A0's structure, and the cts stage derives the SRAM
-clock advance anew from the built tree. In ``compact_a`` the SRAM clocks come
-78 to 94 ps ahead of the register mean at the slow corner (47 ps on average
-at the fast corner), and the SRAM inputs keep +193.3 ps of setup at the slow
-corner and +51.9 ps of hold at the fast one (``make compact-macro-timing``).
+clock advance anew from the built tree. In ``compact_b`` the SRAM clocks come
+56 to 71 ps ahead of the register mean at the slow corner (36 ps on average
+at the fast corner), and the SRAM inputs keep +184.6 ps of setup at the slow
+corner and +37.0 ps of hold at the fast one (``make compact-macro-timing``).
 The M8 and M9 mesh of A0 is drawn again over the smaller outline by the same
 rules, and ``signoff/vdsp_tile_compact.bumps.toml`` holds the bump sites of
 this outline, written from its M9 straps. The spare groups are placed again
