@@ -267,8 +267,10 @@ such a mutant aside when its analysis finishes, so the general figure of a
 level can be 29 or 30 of 30 from run to run. In the release 1.3 build
 (``runs/release_1_3.rst``) it survived on A0, B1 and the compact and parity
 derivatives and was set aside on the grade. It survived again in
-``parity_d``, while in ``route_j``, ``b1_j``, ``grade_d`` and ``compact_b`` it
-is not among the survivors. The figures below name the run that gave them.
+``parity_d`` and was set aside on the same layout in the release 1.4 build
+(``runs/release_1_4.rst``), while in ``route_j``, ``b1_j``, ``grade_d`` and
+``compact_b`` and in that build's runs of them it is not among the survivors.
+The figures below name the run that gave them.
 
 B1 stepping
 -----------
@@ -470,7 +472,9 @@ The derivative's sign-off runs the twelve bench runs with ``+stepping=b1
 and reset_lite runs. In the run of ``parity_d`` its mutant check caught 29 of
 the 30 general mutants and 17 of the 20 control mutants, one of them proved
 equivalent. The general survivor is the inverted test enable of
-``u_gate_sin`` above, and the control survivors are the three of A0.
+``u_gate_sin`` above, and the control survivors are the three of A0. The
+release 1.4 build of the same layout set that mutant aside by the command's
+rule and caught 30 of 30.
 Coverage is 99.5% of lines and 99.4% of branches. In ``parity_b`` the
 command's rule set aside the CORDIC writer's active flag, because it changes
 only the SRAMs' idle pins, and no parity line was uncovered. An earlier run,

@@ -179,8 +179,9 @@ arrival at SS).
 
 The parity derivative's mutant check counted the inverted test enable of
 ``u_gate_sin`` as a survivor in ``parity_d`` (29 of 30 general mutants),
-while it is not among the survivors of the other four runs. ``doc/checks.rst``
-gives the reason for each survivor.
+while it is not among the survivors of the other four runs. The release 1.4
+build of the same layout set it aside (``runs/release_1_4.rst``).
+``doc/checks.rst`` gives the reason for each survivor.
 
 The idle limit is met at TT on every level. At SS the compact derivative reads
 17.2%, over the 15% that the specification judges at TT, and the other levels

@@ -37,3 +37,4 @@ route_j,sign-off (whole) PASS (A0 of the mended RTL with its released pins),81.1
 b1_j,B1 metal respin on route_j (whole sign-off; frozen M1 item open),81.1,0.0,9.3,0,0,16021,58826
 grade_d,sign-off (whole) PASS at 1 GHz (mended RTL; A0's released pins),57.5,0.0,7.6,0,0,16334,62040
 parity_d,sign-off (whole) PASS (parity derivative; mended RTL; A0's released pins),60.9,0.0,9.2,0,0,16895,61567
+release_1_4,make signoff (clean) A0 PASS; B1 OPEN (frozen M1 item); 1 GHz grade PASS; compact derivative PASS; parity derivative PASS (A0's figures),81.1,0.0,9.3,0,0,16021,58826

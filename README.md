@@ -16,7 +16,7 @@ word, in 256x34 macros, in the A0 outline and pins.
 
 ![floorplan as built: SRAMs by name, cells coloured by unit, spare groups and pins](doc/images/vdsp_tile_floorplan.png)
 
-The picture is drawn from the routed layout by `make picture-floorplan`. The
+The picture is drawn from A0's routed layout `route_j` by `make picture-floorplan`. The
 routed wiring is in `doc/images/vdsp_tile_routed.png`, the B1 change
 (rerouted nets, spares taken) in `doc/images/vdsp_tile_b1_change.png`, and
 the 1 GHz grade's floorplan in `doc/images/vdsp_tile_1g_floorplan.png`
@@ -25,62 +25,62 @@ the 1 GHz grade's floorplan in `doc/images/vdsp_tile_1g_floorplan.png`
 ![the compact derivative as built: 191.808 x 129.60 um, stream pins west and east at equal heights](doc/images/vdsp_tile_compact_floorplan.png)
 
 The compact derivative's floorplan, drawn by `make picture-compact` from its
-routed layout `compact_a`.
+routed layout `compact_b`.
 
 ![the parity derivative as built: the A0 outline and pins, 256x34 macros with channels of 22.95 um](doc/images/vdsp_tile_parity_floorplan.png)
 
 The parity derivative's floorplan, drawn by `make picture-parity` from its
-routed layout `parity_b`.
+routed layout `parity_d`.
 
 ## Targets and results
 
 Two steppings, a faster grade, a compact derivative and a parity derivative are delivered. A0 is the routed layout
-`route_h`; B1 is a metal-only respin of it that frees a command's source
+`route_j`; B1 is a metal-only respin of it that frees a command's source
 banks at its last read and adds a sticky saturation flag in `ERROR` bit 15.
-The 1 GHz grade (`grade_b`) has the B1 function, synthesized and laid out
+The 1 GHz grade (`grade_d`) has the B1 function, synthesized and laid out
 anew at a 1.000 ns clock in the A0 outline and with the A0 pins. The compact
-derivative (`compact_a`) has the B1 function at the base clock, laid out anew
+derivative (`compact_b`) has the B1 function at the base clock, laid out anew
 in a die of 24,858 um2 with its own pin plan. The parity derivative
-(`parity_b`) has the B1 function with parity bits in twenty `fakeram7_256x34`
+(`parity_d`) has the B1 function with parity bits in twenty `fakeram7_256x34`
 macros, laid out anew at the base clock in the A0 outline and with the A0
-pins. The figures come from `make signoff` with an empty build folder at
-commit `52a63fb`, which rebuilt all five and ran the five sign-offs and the
-own checks (`runs/release_1_3.rst`, `runs/route_h.rst`, `runs/b1.rst`,
-`runs/grade_1g.rst`, `runs/compact.rst`, `runs/parity.rst`). Figures that
-rest on the typical-only SRAM model are estimates. Where the limit of the
-grade or of a derivative differs, the limit column gives it after the base
-limit.
+pins. The figures come from the whole sign-off runs and the own checks of
+these five layouts, built from the RTL of commit `e0cc96e`
+(`runs/link_mend.rst`), which `make signoff` rebuilt with equal DEFs
+(`runs/release_1_4.rst`). Figures that rest on the typical-only SRAM model
+are estimates. Where the limit of the grade or of a derivative differs, the
+limit column gives it after the base limit.
 
 | target | limit | A0 | B1 | 1 GHz grade | compact derivative | parity derivative | source |
 |---|---|---|---|---|---|---|---|
-| core clock, slow corner (SS 0.63 V 100 C) | 1,176 ps; 1,000 ps | setup +88.3 ps, hold +9.1 ps (fast) | the same | setup +93.1 ps, hold +9.9 ps (fast) | setup +53.5 ps, hold +9.3 ps (fast) | setup +66.6 ps, hold +9.6 ps (fast) | sign-off `slack` |
-| AXI4-Lite inputs, slow corner | 2,353 ps; 2,000 ps, both with a 1,290 ps budget | setup +544 ps | setup +542 ps | setup +198 ps | setup +541 ps (`runs/compact.rst`) | setup +608 ps (`runs/parity.rst`) | sign-off `slack` |
-| shift mode | 10 ns | setup +5.44 ns, hold +9.1 ps (fast) | the same | setup +5.46 ns, hold +9.9 ps (fast) | setup +5.49 ns, hold +9.3 ps (fast) | setup +5.46 ns, hold +8.3 ps (fast) | sign-off `slack` |
+| core clock, slow corner (SS 0.63 V 100 C) | 1,176 ps; 1,000 ps | setup +81.1 ps, hold +9.3 ps (fast) | the same | setup +57.5 ps, hold +7.6 ps (fast) | setup +74.7 ps, hold +8.9 ps (fast) | setup +60.9 ps, hold +9.2 ps (fast) | sign-off `slack` |
+| AXI4-Lite inputs, slow corner | 2,353 ps; 2,000 ps, both with a 1,290 ps budget | setup +552 ps | setup +552 ps | setup +229 ps | setup +633 ps | setup +572 ps | sign-off timing table, worst path from an `s_axil_` input |
+| shift mode | 10 ns | setup +5.44 ns, hold +9.3 ps (fast) | the same | setup +5.49 ns, hold +7.6 ps (fast) | setup +5.51 ns, hold +8.9 ps (fast) | setup +5.46 ns, hold +9.2 ps (fast) | sign-off `slack` |
 | 1,024-point FFT at two lanes | at most 2,660 cycles | 2,646 cycles | 2,646 cycles | 2,646 cycles | 2,646 cycles | 2,646 cycles | bench `test=workload` |
 | lane latency | at most 15 cycles | 14 cycles | 14 cycles | 14 cycles | 14 cycles | 14 cycles | `make check-latency`, `b1-latency`, `grade-latency` |
-| cells | about 50,000 (at most 100,000) | 51,477 synthesized, 58,640 placed | 51,467 synthesized (patched RTL), 58,640 placed | 54,395 synthesized, 61,564 placed | 51,412 synthesized, 60,080 placed | 53,531 synthesized, 61,771 placed (ceiling 106,000) | sign-off `size`, `placement` |
-| outline | die at most 29,300 um2; the A0 outline and pins; at most 25,000 um2, width on the 1.728 um step | 208.44 x 140.40 um (29,265 um2), 58.1% | the same | the same outline, pins and pin order, 59.2% | 191.808 x 129.60 um (24,858 um2), 68.7%; its own pins by the pin plan | the A0 outline, pins and pin order, 60.9% | sign-off `goals`, `placement`, `frozen` |
-| static IR drop | at most 3%, SRAMs at 3 mW; 3.53 mW for the grade | 1.08% worst rail | 1.08% worst rail | 1.25% worst rail | 1.67% worst rail | 1.10% worst rail | sign-off `ir` |
-| SLVT share | at most 25% of cells | 6.3% | 6.3% | 14.8% | 6.1% | 8.6% | `make check-vt` |
-| idle standard-cell power | at most 15% of workload | 8.3% at TT (12.8% at SS) | 8.3% at TT (12.8% at SS) | 9.1% at TT (14.8% at SS) | 10.2% at TT (14.8% at SS) | 9.7% at TT (14.6% at SS) | `make check-power` |
-| spare cells | at least 2%, a group within 25 um | 2.58%, 22.4 um | 2.55% left, 22.4 um | 2.50%, 22.4 um | 2.65%, 21.8 um | 2.46%, 22.2 um | `scripts/check_spares.py` |
-| scan | 16 chains within 10% | 632 to 633 flops, all shift | the same | the same | 633 to 634 flops, all shift | 658 to 659 flops, all shift | `make check-scan` |
-| port registers | 5% of the period | 11.2 ps at SS | 11.4 ps at SS | 8.9 ps at SS | 10.9 ps at SS | 9.6 ps at SS | sign-off `clocks` |
-| clock slew at the registers, TT | at most 60 ps | 34.8 ps | 45.1 ps (the six source-only gates of the change) | 27.2 ps | 29.2 ps | 27.1 ps | sign-off `clocks` |
-| power (workload, TT) | | 119.2 mW, 108.1 mW of it SRAM (estimate) | the same | 140.4 mW, 126.7 mW of it SRAM (estimate) | 119.3 mW, 108.0 mW of it SRAM (estimate) | 120.4 mW, 108.1 mW of it SRAM (estimate) | sign-off `power` |
-| coverage, mutants | 90%, 85% and 70% | 99.5% lines, 99.3% branches; 29 of 30, 18 of 20 | 99.5%, 99.3%; 29 of 30, 17 of 20 | 99.5%, 99.3%; 30 of 30, 17 of 20 | 99.5%, 99.3%; 29 of 30, 17 of 20 | 99.5%, 99.4%; 29 of 30, 18 of 20 | sign-off `coverage`, `mutants` |
-| B1 change | at most 30 spare gates each, no cell added, moved or removed | | 25 and 3 gates, 141,637 cells placed as in A0 |  | |  | `make b1-gates` |
+| cells | about 50,000 (at most 100,000) | 51,354 synthesized, 58,826 placed | 51,856 synthesized (patched RTL), 58,826 placed | 54,451 synthesized, 62,040 placed | 52,339 synthesized, 60,600 placed | 53,545 synthesized, 61,567 placed (ceiling 106,000) | sign-off `size`, `placement` |
+| outline | die at most 29,300 um2; the A0 outline and pins; at most 25,000 um2, width on the 1.728 um step | 208.44 x 140.40 um (29,265 um2), 57.7%; the pins of release 1.0 | the same | the same outline, pins and pin order, 58.8% | 191.808 x 129.60 um (24,858 um2), 69.1%; its own pins by the pin plan | the A0 outline, pins and pin order, 60.8% | sign-off `goals`, `placement`, `frozen` |
+| static IR drop | at most 3%, SRAMs at 3 mW; 3.53 mW for the grade | 1.07% worst rail | 1.07% worst rail | 1.25% worst rail | 1.66% worst rail | 1.12% worst rail | sign-off `ir` |
+| SLVT share | at most 25% of cells | 9.6% | 9.6% | 7.8% | 5.0% | 6.4% | `make check-vt` |
+| idle standard-cell power | at most 15% of workload | 8.9% at TT (14.5% at SS) | 8.9% at TT (14.5% at SS) | 10.3% at TT (14.6% at SS) | 13.1% at TT (17.2% at SS) | 9.2% at TT (13.5% at SS) | `make check-power` |
+| spare cells | at least 2%, a group within 25 um | 2.58%, 22.4 um | 2.55% left, 22.4 um | 2.49%, 22.4 um | 2.62%, 21.8 um | 2.47%, 22.2 um | `scripts/check_spares.py` |
+| scan | 16 chains within 10% | 633 to 634 flops, all shift | the same | the same | 634 to 635 flops, all shift | 659 to 660 flops, all shift | `make check-scan` |
+| port registers | 5% of the period | 12.2 ps at SS | 12.1 ps at SS | 7.5 ps at SS | 7.9 ps at SS | 7.5 ps at SS | sign-off `clocks` |
+| clock slew at the registers, TT | at most 60 ps | 27.9 ps | 37.5 ps (a source register that the change moves to another gate) | 27.6 ps | 29.5 ps | 30.3 ps | sign-off `clocks` |
+| power (workload, TT) | | 119.3 mW, 108.1 mW of it SRAM (estimate) | the same | 140.4 mW, 126.6 mW of it SRAM (estimate) | 119.9 mW, 108.0 mW of it SRAM (estimate) | 120.2 mW, 108.1 mW of it SRAM (estimate) | sign-off `power` |
+| coverage, mutants | 90%, 85% and 70% | 99.5% lines, 99.3% branches; 30 of 30, 17 of 20 | 99.5%, 99.3%; 30 of 30, 17 of 20 | 99.5%, 99.3%; 30 of 30, 17 of 20 | 99.5%, 99.3%; 30 of 30, 17 of 20 | 99.5%, 99.4%; 29 of 30 (30 of 30 in the release build), 17 of 20 | sign-off `coverage`, `mutants` |
+| B1 change | at most 30 spare gates each, no cell added, moved or removed | | 13 and 3 gates, cells placed as in A0 |  | |  | `make b1-gates` |
 | B1 layers | only V1 and above differ | | V1 to M7 differ, every layer through M1 equal, each new V1 cut on a pin of its net |  | |  | `make b1-layers`, `b1-via-landings` |
 | equivalence | netlist equal to the RTL | equivalent | equivalent to the patched RTL | equivalent to the patched RTL | equivalent to the patched RTL | equivalent to its patched RTL | `make equiv`, `b1-equiv`, `grade-equiv`, sign-off `equiv`, `rtl` |
 | pin plan | the derivative's plan: groups, bit order, partners, 1.728 um die step | | | | pass |  | `make compact-pins` |
-| abutted pair, skew of tile k+1 against tile k | 81 ps early to 38 ps late at least | | | | 177.7 ps early to 116.3 ps late |  | `make compact-pair` |
+| abutted pair, skew of tile k+1 against tile k | 81 ps early to 38 ps late at least | | | | 176.7 ps early to 119.9 ps late |  | `make compact-pair` |
 | parity checks | I and Q mismatches in data and twiddle banks reported by `ERROR[9]`, `PARITY_ADDR` and event bit 13 | | | | | 24 bench cases pass, the clear swept across a mismatch cycle by cycle | bench `+parity` |
+| chained pairs and resets | a consumer takes its own producer's `length` results; a linked stream in ignores its `dst`; no assertion fails after a core reset | the three cases pass | the same | the same | the same | the same | bench `held_consumer`, `linked_stream_in`, `reset_lanes`; `make review` |
 
 A0 is signed off: its whole sign-off run gives SIGNOFF PASS and every own
 check passes. **B1 is not signed off.** Its whole run passes every check but
-one item of `frozen`, which lists 76 changes on M1 and names them by new V1
+one item of `frozen`, which lists 58 changes on M1 and names them by new V1
 cuts. Every V1 cut that B1 adds has its M1 enclosure inside an M1 pin of a
-cell on its own net (314 cuts on 78 nets, `make b1-via-landings`), and the
+cell on its own net (361 cuts on 57 nets, `make b1-via-landings`), and the
 merged M1 of the B1 GDS equals A0's, so the item stays open in
 `signoff/pending` as a fault of the sign-off command (`tool:`). The landing
 check and the layer comparison `make b1-layers` stand in for it. Every own
@@ -88,20 +88,56 @@ check passes on B1.
 
 The 1 GHz grade is signed off: its whole sign-off run gives SIGNOFF PASS at
 the grade's locked limits, and every own check passes on it. It needed no
-RTL change and no change to the SRAM clock advance (`runs/grade_1g.rst`).
+change of its settings or of the SRAM clock advance (`runs/grade_1g.rst`,
+`runs/link_mend.rst`).
 
 The compact derivative is signed off: its whole sign-off run gives SIGNOFF
-PASS at its locked limits, with the die goal of 25,000 um2 met by its first
-layout, and every own check passes on it, the pin plan and the abutted pair
-among them (`runs/compact.rst`). Two abutted tiles meet setup and hold with
-the east tile's clock from 177.7 ps early to 116.3 ps late against the west
-tile's, which holds the 81 ps early to 38 ps late that the SoC is given.
+PASS at its locked limits, and every own check passes on it, the pin plan and
+the abutted pair among them (`runs/compact.rst`, `runs/link_mend.rst`). Two
+abutted tiles meet setup and hold with the east tile's clock from 176.7 ps
+early to 119.9 ps late against the west tile's, which holds the 81 ps early
+to 38 ps late that the SoC is given.
 
 The parity derivative is signed off: its whole sign-off run gives SIGNOFF
-PASS at its locked limits, with its first routed layout meeting timing in the
-narrower channels, and every own check passes on it, the SRAM input timing
-among them (`runs/parity.rst`). Its idle power at the slow corner is 14.6%,
-close to the 15% that the specification judges at TT, where it is 9.7%.
+PASS at its locked limits, and every own check passes on it, the SRAM input
+timing among them (`runs/parity.rst`, `runs/link_mend.rst`).
+
+The idle limit is met at TT on every level. At SS the compact derivative
+reads 17.2%, over 15%, while the specification judges the limit at TT and
+shows SS only. Most of its idle power is the ungated root of its clock tree
+(`runs/link_mend.rst`).
+
+## Release 1.4
+
+Release 1.4 mends three faults of the RTL that every level shares: a chained
+consumer that outlived its producer took the results of the producer's next
+pair, a stream in that fed a chained consumer took its beat count from its
+unused `dst`, and a lane assertion recalled a first read from before a core
+reset. Each has a bench case in the base runs that failed before the mend
+(`make review` puts each fault back in a copy and sees its case fail). Every
+level was laid out anew from the mended RTL, and B1 was planned again on the
+new A0 database (`runs/link_mend.rst`). It also adds the four-lane
+derivative's locked limits, for which no layout exists yet. A0's floorplan
+now puts back the pins of release 1.0 (`flow/pins_a0.tcl`), so the tile's LEF
+pins are those of every earlier release.
+
+Release 1.4 is built from commit `8ff9315` (`runs/release_1_4.rst`). One
+`make signoff` on a clean checkout rebuilt all five levels to GDS and views,
+ran the five sign-offs and every own check, and found the five DEFs equal to
+those of the runs in `runs/link_mend.rst` (119 minutes, exit 0). The commits
+after it change only documents.
+
+| item | state |
+|---|---|
+| A0 sign-off | SIGNOFF PASS; every own check passes |
+| B1 sign-off | SIGNOFF OPEN: every check passes but `frozen`, item `layer/M1` (`tool:`, retried with signoff 1.6d on the new layout); every own check passes |
+| 1 GHz grade sign-off | SIGNOFF PASS; every own check passes |
+| compact derivative sign-off | SIGNOFF PASS; every own check passes, the pin plan and the abutted pair among them |
+| parity derivative sign-off | SIGNOFF PASS; every own check passes, the SRAM input timing among them |
+| released DEFs | new for every level (`runs/release_1_4.sha256`, `make release-digests`); the records of releases 1.0 to 1.3 hold the layouts before the mend |
+| surviving mutants | 3 on every level, above the bars, each with its reason in `doc/checks.rst`; the stream-in clock gate's test-enable mutant survived in `parity_d` and was set aside in this build |
+| idle power at SS | over 15% on the compact derivative (17.2%); met at TT on every level, where the specification judges it |
+| SRAM timing and power | estimates from the typical-only macro model |
 
 ## Release 1.3
 
@@ -125,7 +161,7 @@ chain tracer that CI needed.
 | 1 GHz grade sign-off | SIGNOFF PASS; every own check passes |
 | compact derivative sign-off | SIGNOFF PASS; every own check passes, the pin plan and the abutted pair among them |
 | parity derivative sign-off | SIGNOFF PASS, also with `--release`; every own check passes, the SRAM input timing among them |
-| released DEFs | A0, B1, grade and compact equal to releases 1.0 to 1.2 (`make release-digests`, which now also holds the parity derivative's DEF) |
+| released DEFs | A0, B1, grade and compact equal to releases 1.0 to 1.2 (`make release-digests`, which then also held the parity derivative's DEF) |
 | surviving mutants | 3 on A0, on the grade and on the parity derivative, 4 on B1 and on the compact derivative, above the bars, each with its reason in `doc/checks.rst`; the clock gate's test-enable mutant survives in some runs and is set aside in others, so the general figure is 29 or 30 of 30 from run to run |
 | SRAM timing and power | estimates from the typical-only macro model |
 
@@ -146,7 +182,7 @@ review table.
 | B1 sign-off | SIGNOFF OPEN: every check passes but `frozen`, item `layer/M1` (`tool:`, retried with signoff 1.6d); every own check passes |
 | 1 GHz grade sign-off | SIGNOFF PASS; every own check passes |
 | compact derivative sign-off | SIGNOFF PASS, also with `--release`; every own check passes, the pin plan and the abutted pair among them |
-| A0, B1 and grade DEFs | equal to releases 1.0 and 1.1 (`make release-digests`, which now also holds the derivative's DEF) |
+| A0, B1 and grade DEFs | equal to releases 1.0 and 1.1 (`make release-digests`, which then also held the derivative's DEF) |
 | surviving mutants | 3 on A0, on B1 and on the derivative, 4 on the grade, above the bars, each with its reason in `doc/checks.rst` |
 | SRAM timing and power | estimates from the typical-only macro model |
 
@@ -195,7 +231,7 @@ chip integration how to use them.
 | `model/` | the bit-exact reference model, the bank-map sweep and the Murphi models of the dispatcher |
 | `tests/` | vectors and bad inputs written by the project (`tests/cases/`), simulation models of the macro and clock gate (`tests/models/`), unit benches (`tests/unit/`) |
 | `constraints/` | SDC by mode (`func`, `shift`), and the `func` of the 1 GHz grade and of the compact derivative; the parity derivative uses the base SDC |
-| `flow/` | one layout script per stage, OpenROAD commands and variables, with the settings that a grade may change (`flow/grade.tcl`, `flow/grade_1g.tcl`, `flow/grade_compact.tcl`, `flow/grade_parity.tcl`), and the compact derivative's pin plan (`flow/pin_plan.tcl`) |
+| `flow/` | one layout script per stage, OpenROAD commands and variables, with the settings that a grade may change (`flow/grade.tcl`, `flow/grade_1g.tcl`, `flow/grade_compact.tcl`, `flow/grade_parity.tcl`), A0's released pins (`flow/pins_a0.tcl`, written by `scripts/pins_from_def.py`) and the compact derivative's pin plan (`flow/pin_plan.tcl`) |
 | `scripts/` | the project's own checks and small utilities |
 | `eco/` | the B1 RTL patch, the parity derivative's RTL patch (applied after it), and the mapping of the B1 change onto the spare cells of the routed A0 netlist |
 | `signoff/` | sign-off configurations of A0, B1, the 1 GHz grade and the compact and parity derivatives, locked limits and bump sites |
@@ -207,7 +243,8 @@ chip integration how to use them.
 
 The tools are those listed in `tools/README.rst`, the ASAP7 platform under
 `$FLOW_HOME`, and the installed `signoff` command, which is the project's
-sign-off and is needed for the tests. `build/` holds every result and is not
+sign-off and is needed for the tests. The B1 plan (`make b1-layout`, part of
+`make signoff`) also needs the SMT solver z3 (Debian package `z3`). `build/` holds every result and is not
 committed.
 
 The test command, which CI runs through `.ci/run`, is:
@@ -219,7 +256,8 @@ It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 an unconnected supply), the equivalence of the placed netlist with the RTL,
 the early sign-off run on the placed DEF, the floorplan and spare-cell
-checks with their bad inputs, the bench runs of the second design review
+checks with their bad inputs, the bench runs of the review cases and of the
+chained-pair and reset cases, each also on a copy with its fault
 (`make review`), and the B1 benches (`make b1-bench b1-a0-bench
 b1-fault-bench`). For B1 and the 1 GHz grade it runs the sign-off checks
 `lock`, `design` and `bench`, and for the grade also the flow through
@@ -235,7 +273,7 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | rebuilds A0, B1, the 1 GHz grade and the compact and parity derivatives to GDS and the hand-off views, runs the whole sign-off and the own checks of each, and compares the A0 and B1 DEFs with release 1.0, the grade's with release 1.1, the compact derivative's with release 1.2 and the parity derivative's with release 1.3 (`make release-digests`); outside CI |
+| `make signoff` | rebuilds A0, B1, the 1 GHz grade and the compact and parity derivatives to GDS and the hand-off views, runs the whole sign-off and the own checks of each, and compares the five DEFs with release 1.4 (`make release-digests`); outside CI |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of A0 under `build/vdsp_tile/views/`, of B1 under `build/vdsp_tile/b1/views/`, of the grade under `build/vdsp_tile_1g/views/`, of the compact derivative under `build/vdsp_tile_compact/views/` and of the parity derivative under `build/vdsp_tile_parity/views/` |
 | `make own-checks`, `make own-checks-bad` | the project's own checks, and each on its bad input |
 | `make clock-report` | insertion delay and spread of each clock branch at the slow and fast corners, and the hold buffers by the endpoints they serve |
@@ -254,44 +292,48 @@ Other targets:
 | `make parity-signoff`, `make own-checks-parity` | the parity derivative to GDS and views with its whole sign-off, and its own checks, the SRAM input timing among them |
 | `make picture-parity` | the parity derivative's floorplan picture from its routed layout |
 | `make macro-timing` | the worst setup and hold at the SRAM inputs at the slow and fast corners, for the layout in `BUILD_DIR` |
-| `make review` | bench runs of the cases DR-13 to DR-16 of `doc/design_review.rst`, each also on a copy of the RTL with the fault of its case, where it must fail |
+| `make review` | bench runs of the cases DR-13 to DR-16 of `doc/design_review.rst` and of the cases `held_consumer`, `linked_stream_in` and `reset_lanes`, each also on a copy of the RTL with the fault of its case (`tests/cases/*.patch`), where it must fail |
 | `make model` | the Murphi models of the dispatcher (needs the `rumur` package) |
 | `python3 -m model.banks`, `python3 -m model.fft` | the bank-conflict sweep and the FFT checks against numpy; `python3 -m model.banks --any-stride` lists the bank clashes of strides that the command format does not offer, and exits with 1 |
 
 ## Status
 
-The RTL is frozen at commit `7788fbc` ("Hold the command queue's head and
-next words while their slots are empty"). A later RTL change needs a reason
-from a report, a review or a failing test, named in its commit, and a B1
-change goes into `eco/b1_rtl.patch`. The 1 GHz grade is built from that
-patch unchanged. Its constraints are `constraints/vdsp_tile_1g.func.sdc`,
-and its layout settings `flow/grade_1g.tcl`. The compact derivative is built from
-the same patch unchanged, with `constraints/vdsp_tile_compact.func.sdc` and
+The RTL was frozen at commit `7788fbc` ("Hold the command queue's head and
+next words while their slots are empty"). It changed once since, at commit
+`e0cc96e`, for three faults that bench cases show (`runs/link_mend.rst`). A
+later RTL change needs a reason from a report, a review or a failing test,
+named in its commit, and a B1 change goes into `eco/b1_rtl.patch`. The 1 GHz
+grade is built from that patch unchanged. Its constraints are
+`constraints/vdsp_tile_1g.func.sdc`, and its layout settings
+`flow/grade_1g.tcl`. The compact derivative is built from the same patch
+unchanged, with `constraints/vdsp_tile_compact.func.sdc` and
 `flow/grade_compact.tcl`. The parity derivative is built from that patch
 followed by `eco/parity_rtl.patch`, with the base constraints and
-`flow/grade_parity.tcl`. The frozen floorplan has a die of
-208.44 x 140.40 um (29,265 um2) and a core of 204.12 x 136.08 um
-(27,777 um2).
+`flow/grade_parity.tcl`. The frozen floorplan has a die of 208.44 x 140.40 um
+(29,265 um2) and a core of 204.12 x 136.08 um (27,777 um2).
+`signoff/vdsp_tile_4lane.limits.toml` holds the locked limits of a four-lane
+derivative, which has no configuration or layout yet.
 
 Open items:
 
 - the B1 sign-off's `frozen` item `layer/M1`, a fault of the sign-off
   command (`signoff/pending`), for which `make b1-layers` and
   `make b1-via-landings` stand in;
-- three mutants survive on each stepping and on the compact derivative,
-  four on the grade and two on the parity derivative, above the bars, and
-  `doc/checks.rst` gives the reason for each;
+- three mutants survive on every level, and on the parity derivative the
+  stream-in clock gate's test-enable mutant survives in some runs, above the
+  bars, and `doc/checks.rst` gives the reason for each;
 - the SRAM timing rests on the typical-only macro model with a derate;
-- the grade's idle power is 14.8% of its workload's at the slow corner,
-  close to the 15% that the specification sets at the typical corner (9.1%
-  there), because SLVT cells (14.8% of cells) raise its leakage;
-- the compact derivative's idle power is also 14.8% at the slow corner
-  (10.2% at the typical one), and the parity derivative's 14.6% (9.7% at the
-  typical one), where leakage and the ungated root of the tree take most of
-  it;
+- idle power at the slow corner is 17.2% on the compact derivative, over
+  15%, and 13.5% to 14.6% on the other levels. The specification judges the
+  limit at the typical corner, where every level meets it (8.9% to 13.1%).
+  Most of the compact derivative's idle power lies in the ungated root of
+  its clock tree;
+- the order of a `PARITY_INJECT` write and a bank write in the same cycle is
+  left free and no test covers it (parity derivative);
 - the 81 ps early end of the abutment range rests on the derivative's own
-  ready path (177.7 ps of hold at the fast corner), not on the limits: by
+  ready path (176.7 ps of hold at the fast corner), not on the limits: by
   the budgets alone, `s_axis_tready`, which runs from the east tile into the
   west one, meets hold only up to 38 ps with the east tile early. A new
   layout of the derivative must be timed as a pair again (`make
-  compact-pair`, part of `make signoff`).
+  compact-pair`, part of `make signoff`);
+- CI takes about 25 minutes, over the 20 minutes that it aims at.
